@@ -1,0 +1,612 @@
+Canvasback-GAS interface
+========================
+
+Canvasback-GAS runs one pull-based PageRank iteration over a partition of up
+to 4,096 vertices each time you start it. This page gives everything that is
+seen at the ports of ``gas_top`` and ``gas_tile`` and in the ring registers,
+fully enough to write a testbench from. Every port is sampled and driven on
+the rising edge of its clock.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 941 ps. Clocks the tiles, the SRAMs, the streams and the
+       pass-through.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to both clocks.
+   * - ``ring_clk``
+     - in
+     - Register ring clock, 10 ns, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Ring reset, active low, asynchronous to both clocks.
+
+Both clocks must run while either reset is asserted. Each reset must stay low
+for at least 32 ``clk`` cycles and at least 3 ``ring_clk`` cycles (30 ns at the
+nominal periods). Each domain takes its own reset through a two-stage
+synchronizer, so logic enters and leaves reset up to 3 cycles of its own clock
+after the pin changes. In this page "the core reset ends" means 4 ``clk``
+cycles after ``rst_n`` rises, and "the ring reset ends" means 3 ``ring_clk``
+cycles after ``ring_rst_n`` rises.
+
+No port accepts a transfer while the logic behind it is in reset.
+``edge_tready``, ``vertex_in_tready`` and ``vertex_out_tvalid`` are low from
+the first ``clk`` edge that sees the synchronized core reset until it ends.
+``ring_out_valid`` is low during the ring reset, and ring bytes that arrive
+before the ring reset ends are discarded. The pass-through has no reset (see
+below).
+
+What each reset does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` alone
+     - Every core register returns to its reset value. A running iteration,
+       load or unload is abandoned. The current set becomes set A. SRAM
+       contents are kept, but a set that an abandoned iteration was writing
+       holds a mixture of old and new words. The ring node discards any
+       command pending or in flight and sets ``STATUS.aborted``, sets
+       ``STATUS.set`` to 0, and keeps every other ring register. No
+       completion is reported for the abandoned work.
+   * - ``ring_rst_n`` alone
+     - Every ring register returns to its reset value and a pending command
+       is discarded. The core discards a command that it has received but not
+       begun. A running iteration, load or unload continues with the
+       configuration that it started with. A completion that happens while
+       the ring reset is asserted is not reported; one that happens after the
+       ring reset ends is reported normally.
+   * - both
+     - Both of the above.
+
+Neither reset alone creates a start, an unload or a completion.
+
+Edge stream
+-----------
+
+An AXI4-Stream slave on ``clk`` carrying one iteration's in-edges in CSR
+order. A beat is accepted in a cycle where ``edge_tvalid`` and
+``edge_tready`` are both high. ``edge_tready`` is low except while an
+iteration runs and its stream has not yet ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``edge_tdata``
+     - 256
+     - in
+     - Four 64-bit entries. Entry k is bits 64k+63 to 64k, and entries are
+       taken in the order 0, 1, 2, 3.
+   * - ``edge_tvalid``
+     - 1
+     - in
+     - Beat valid.
+   * - ``edge_tready``
+     - 1
+     - out
+     - Beat accepted. Registered, never a function of an input in the same
+       cycle.
+   * - ``edge_tlast``
+     - 1
+     - in
+     - Last beat of the iteration's stream. All four entries of this beat
+       are still taken.
+
+Entry formats, by the kind in bits 63:62:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Entry
+     - Fields
+   * - 00
+     - empty
+     - Ignored. Use it to pad the last beat.
+   * - 01
+     - row header
+     - ``destination`` in 11:0, ``in_degree`` in 24:12 (0 to 8,191),
+       ``reciprocal`` in 49:25 (the destination's reciprocal out-degree,
+       unsigned with 24 fraction bits), bits 61:50 ignored.
+   * - 10
+     - sources
+     - Source vertex indices in 11:0, 23:12, 35:24 and 47:36, of which the
+       first ``count`` are used, where bits 49:48 hold ``count`` minus 1.
+       Bits 61:50 ignored.
+   * - 11
+     - reserved
+     - Ignored.
+
+A row is a header followed by source entries that together hold
+``in_degree`` source indices. Rows may start in any entry of any beat and
+continue across beats. A row of in-degree 0 is a header alone.
+
+Malformed streams have a defined outcome:
+
+* Source indices beyond a row's ``in_degree`` are ignored, as are source
+  entries that arrive before the stream's first header.
+* A row that the stream's last beat leaves short of its ``in_degree`` is
+  applied with the sources that it received.
+* Several rows for one destination are all applied, in stream order. Each
+  adds to the residual, and the last one sets the word.
+* A vertex that has no row in the stream keeps its word in the next set,
+  which is the word that the set last received.
+
+Vertex load and unload
+----------------------
+
+Two AXI4-Stream ports on ``clk`` carry vertex words. A word holds the rank in
+bits 63:32 and the contribution in bits 31:0, both unsigned with 32 fraction
+bits. Vertex v is stored in bank v mod 16 at address v div 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``vertex_in_tdata``
+     - 64
+     - in
+     - Word to load.
+   * - ``vertex_in_tvalid``
+     - 1
+     - in
+     - Word valid.
+   * - ``vertex_in_tready``
+     - 1
+     - out
+     - Registered. High only while the block is idle or loading.
+   * - ``vertex_in_tlast``
+     - 1
+     - in
+     - Last word of a load.
+   * - ``vertex_out_tdata``
+     - 64
+     - out
+     - Unloaded word.
+   * - ``vertex_out_tvalid``
+     - 1
+     - out
+     - Word valid. Raised without waiting for ``vertex_out_tready``.
+   * - ``vertex_out_tready``
+     - 1
+     - in
+     - Word accepted.
+   * - ``vertex_out_tlast``
+     - 1
+     - out
+     - High on the last word of an unload.
+
+A load starts with the first word accepted while the block is idle. Words are
+written in vertex order from vertex 0, into both sets at once, and the load
+ends with the word that carries ``vertex_in_tlast``. A load of more than
+4,096 words wraps to vertex 0. A load needs no command.
+
+An unload starts only on an ``UNLOAD`` command. It sends words 0 to N-1 of
+the current set in vertex order, where N is the vertex count that the command
+carried, limited to 4,096. An unload with N = 0 sends nothing and completes at
+once. ``vertex_out_tvalid`` stays high while words are waiting, and a word
+stays on the port until it is accepted.
+
+The block does one of four things at a time: it is idle, loading, running an
+iteration or unloading. The order where they meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Load word offered during an iteration or an unload
+     - ``vertex_in_tready`` stays low. The load starts once the block is idle.
+   * - Command received during a load, iteration or unload
+     - The core holds it and begins it when the block is idle.
+   * - Load word accepted in the cycle that a held command could begin
+     - The load wins. The command begins after the load's last word.
+   * - Edge beats offered outside an iteration
+     - ``edge_tready`` stays low. Beats are taken only between a start and
+       the stream's last beat.
+
+Pass-through
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``forward_in``
+     - 272
+     - in
+     - Neighbour's forward bus, from the west.
+   * - ``forward_out``
+     - 272
+     - out
+     - ``forward_in`` delayed by exactly 2 ``clk`` cycles, to the east.
+   * - ``credit_in``
+     - 4
+     - in
+     - Credits from the east.
+   * - ``credit_out``
+     - 4
+     - out
+     - ``credit_in`` delayed by exactly 2 ``clk`` cycles, to the west.
+
+The pass-through registers have no reset and no clock gate, so they keep
+passing data through a core reset. After power-up the first two cycles of
+each output are unknown.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` and links the blocks of the chip in a chain.
+Each block forwards every byte from ``ring_in`` to ``ring_out`` exactly one
+``ring_clk`` cycle later, changing only the bytes described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``ring_in_data``
+     - 8
+     - in
+     - Byte from the previous block.
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - Byte valid.
+   * - ``ring_out_data``
+     - 8
+     - out
+     - Byte to the next block.
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - Byte valid.
+
+A packet is 10 valid bytes. Bytes with ``ring_in_valid`` low are not counted,
+so gaps may appear anywhere. The byte count restarts at the ring reset, so the
+first valid byte after it is byte 0 of a packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7
+     - ``served``: set by the block that performed the access.
+   * - 0
+     - 6:0
+     - ``hops``: blocks still to pass before the target.
+   * - 1
+     - 7
+     - ``write`` (1) or read (0).
+   * - 1
+     - 2:0
+     - Register index. Bits 6:3 are ignored.
+   * - 2 to 9
+     - 7:0
+     - Data, least significant byte first.
+
+A block that receives byte 0 with ``served`` clear and ``hops`` not zero
+forwards it with ``hops`` decreased by one. With ``served`` clear and ``hops``
+zero the block is the target: it forwards byte 0 with ``served`` set and
+performs the access. A packet with ``served`` set passes unchanged. For a
+read, the target replaces bytes 2 to 9 with the register's value. For a
+write, the target forwards the bytes unchanged and writes the register when
+byte 9 arrives. Writes to read-only bits are ignored, and unused bits read 0.
+
+Registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0
+     - ``CONTROL``
+     - W
+     - 0
+     - 1:0 command: 01 ``START``, 10 ``UNLOAD``, 00 and 11 none. Reads 0.
+   * - 1
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - 0 ``busy``, 1 ``done``, 2 ``set``, 3 ``dropped``, 4 ``aborted``,
+       5 ``core_reset``.
+   * - 2
+     - ``DAMPING``
+     - RW
+     - 0
+     - 15:0, unsigned with 16 fraction bits.
+   * - 3
+     - ``TELEPORT``
+     - RW
+     - 0
+     - 31:0, unsigned with 32 fraction bits.
+   * - 4
+     - ``VERTEX_COUNT``
+     - RW
+     - 0
+     - 12:0.
+   * - 5
+     - ``RESIDUAL``
+     - R
+     - 0
+     - 47:0, from the last completed iteration.
+   * - 6
+     - ``CONFLICTS``
+     - R
+     - 0
+     - 31:0, bank conflicts of the last completed iteration.
+   * - 7
+     - ``CYCLES``
+     - R
+     - 0
+     - 31:0, ``clk`` cycles of the last completed iteration.
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``busy``
+     - A command is pending in the ring node, or sent and not yet completed.
+   * - 1
+     - ``done``
+     - Set when an iteration completes. Cleared when a ``START`` is sent to
+       the core.
+   * - 2
+     - ``set``
+     - The current set after the last completion (0 for A, 1 for B). Cleared
+       by a core reset.
+   * - 3
+     - ``dropped``
+     - Sticky. A command was written while another was already pending, and
+       was discarded. Write 1 to clear.
+   * - 4
+     - ``aborted``
+     - Sticky. A core reset discarded a pending or running command. Write 1
+       to clear.
+   * - 5
+     - ``core_reset``
+     - The synchronized core reset is asserted.
+
+Commands
+~~~~~~~~
+
+Writing ``START`` or ``UNLOAD`` to ``CONTROL`` makes that command pending.
+The ring node holds one pending command, which it sends to the core once the
+core is ready: out of reset, idle, holding no command and with its previous
+completion acknowledged. A command written while another is pending is
+discarded and sets ``dropped``. A command written while one is in flight but
+none is pending waits as the pending one, so you can write ``UNLOAD`` and then
+``START`` and they run in that order.
+
+A ``START`` carries the values of ``DAMPING``, ``TELEPORT`` and
+``VERTEX_COUNT`` at the moment it is sent. The core copies them into its own
+registers when it receives the command, so ring writes during an iteration
+take effect at the next start. An ``UNLOAD`` carries ``VERTEX_COUNT`` alike.
+
+Each command completes with a report that updates ``RESIDUAL``,
+``CONFLICTS``, ``CYCLES`` and ``set`` (an unload leaves the first three as
+they were) and clears ``busy`` once no command is pending. Poll ``busy``, then
+read the results.
+
+Iteration
+---------
+
+A ``START`` clears the tiles' residuals and opens the edge stream. The
+iteration reads ranks and contributions from the current set and writes each
+destination's new word into the next set. After the beat with
+``edge_tlast``, every tile finishes its rows, the last words are written, and
+the sets swap roles. The iteration then completes.
+
+For a row with destination d, in-degree n and reciprocal r, over the sources
+s that it received:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Width
+     - Definition
+   * - sum
+     - 36
+     - min(2^36 - 1, sum of contribution(s)), unsigned with 32 fraction bits.
+   * - new rank
+     - 32
+     - min(2^32 - 1, teleport + floor(damping x sum / 2^16)).
+   * - new contribution
+     - 32
+     - min(2^32 - 1, floor(new rank x r / 2^24)).
+   * - change
+     - 32
+     - abs(new rank - rank(d)).
+   * - residual
+     - 48
+     - Sum of change over every row of the iteration, modulo 2^48.
+
+``contribution(s)`` and ``rank(d)`` come from the current set. Because every
+addend is non-negative, the saturated sum does not depend on the order of
+addition.
+
+``CONFLICTS`` counts, over the iteration, the pairs of bank and cycle in
+which a bank held two or more requests, saturating at 2^32 - 1. ``CYCLES``
+counts the ``clk`` cycles from the cycle after the core begins the ``START``
+to the cycle of the completion, saturating at 2^32 - 1. The edges per cycle of
+an iteration are its source indices divided by ``CYCLES``.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``scan_en``
+     - 1
+     - in
+     - Shift enable. Also opens every clock gate. Hold it low in functional
+       operation.
+   * - ``scan_in``
+     - 8
+     - in
+     - Chain inputs.
+   * - ``scan_out``
+     - 8
+     - out
+     - Chain outputs.
+
+Chain k of ``gas_top`` runs through the top's own segment k and then chain k
+of tiles 0 to 7. Chain 7 starts with the ring-clock registers, followed by a
+lockup latch. Chains are stitched at layout. In the RTL ``scan_out`` is
+driven low.
+
+Tile ports
+----------
+
+``gas_tile`` is placed eight times and knows nothing of its position. Tile t
+owns the destinations whose bank is 2t or 2t + 1 and writes only those two
+banks of the next set. Every tile port is registered inside the tile next to
+its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - Core clock and the top's synchronized core reset, active low.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 8, 8
+     - in, in, out
+     - Scan, as at the top.
+   * - ``feed_data``
+     - 256
+     - in
+     - Four entry slots, shared by all tiles. Slot k is bits 64k+63 to 64k.
+   * - ``feed_valid``
+     - 4
+     - in
+     - Slot k holds an entry for this tile.
+   * - ``feed_credit``
+     - 1
+     - out
+     - One row-queue slot was freed. The top starts with 16 credits per tile.
+   * - ``request_valid``
+     - 2
+     - out
+     - Lane l issues a request.
+   * - ``request_bank``
+     - 8
+     - out
+     - Lane l's bank in bits 4l+3 to 4l.
+   * - ``request_address``
+     - 16
+     - out
+     - Lane l's address (vertex div 16) in bits 8l+7 to 8l.
+   * - ``request_rank``
+     - 2
+     - out
+     - Lane l wants the rank (1) or the contribution (0).
+   * - ``return_data``
+     - 512
+     - in
+     - Bank b's selected half in bits 32b+31 to 32b.
+   * - ``return_valid``
+     - 32
+     - in
+     - Bit 16l + b: bank b's data is the return for this tile's lane l.
+   * - ``write_valid``
+     - 2
+     - out
+     - Write to home bank k, where k is bit 0 of the destination.
+   * - ``write_address``
+     - 8
+     - out
+     - Destination div 16.
+   * - ``write_data``
+     - 64
+     - out
+     - New rank in 63:32, new contribution in 31:0.
+   * - ``control_start``
+     - 1
+     - in
+     - One-cycle pulse that begins an iteration and clears the residual.
+   * - ``control_damping``
+     - 16
+     - in
+     - Held from the start to the completion.
+   * - ``control_teleport``
+     - 32
+     - in
+     - Held from the start to the completion.
+   * - ``status_done``
+     - 1
+     - out
+     - High once the tile has taken its end marker, applied every row before
+       it and sent its last write. Cleared by ``control_start``.
+   * - ``status_residual``
+     - 48
+     - out
+     - The tile's residual, valid while ``status_done`` is high.
+
+The feeder rewrites the edge stream into feed slots. Row headers and source
+entries go to the tile that owns the row: a header to the owner of its
+destination, and source entries to the owner of the row that is open when
+they arrive. Empty and reserved entries, and sources before the first header,
+are not sent. After the beat with ``edge_tlast`` the feeder sends every tile
+an end marker, an entry of kind 11, in slot 0. The top sends a slot to a tile
+only while it holds a credit for it.
+
+The gather protocol between tiles and banks:
+
+* Each of the 16 lanes (lane l of tile t is lane 2t + l) owns one request
+  slot at each bank. A lane keeps a busy bit per bank, sets it when it
+  issues to that bank and clears it when that bank's return arrives. It
+  issues only to a bank whose busy bit is clear, so a request is never
+  refused.
+* Each bank serves one occupied slot per cycle in round-robin order from the
+  lane after the one that it served last.
+* A request registered in a tile's request register in cycle c returns in
+  the tile's input register in cycle c + 4 when its bank has no other
+  request. Each cycle of contention adds one cycle.
+* A return carries no tag. The lane and the bank identify the request.
