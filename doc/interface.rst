@@ -57,20 +57,28 @@ What each reset does:
        load or unload is abandoned. The current set becomes set A. SRAM
        contents are kept, but a set that an abandoned iteration was writing
        holds a mixture of old and new words. The ring node discards any
-       command pending or in flight and sets ``STATUS.aborted``, sets
-       ``STATUS.set`` to 0, and keeps every other ring register. No
+       command pending or in flight, and sets ``STATUS.aborted`` if it
+       discarded one. It clears ``STATUS.set`` and keeps every other ring
+       register. No
        completion is reported for the abandoned work.
    * - ``ring_rst_n`` alone
      - Every ring register returns to its reset value and a pending command
        is discarded. The core discards a command that it has received but not
        begun. A running iteration, load or unload continues with the
-       configuration that it started with. A completion that happens while
-       the ring reset is asserted is not reported; one that happens after the
-       ring reset ends is reported normally.
+       configuration that it started with. A completion is not reported if it
+       happens while the core's synchronized copy of the ring reset is
+       asserted, which is from 2 or 3 ``clk`` cycles after ``ring_rst_n``
+       falls until 2 or 3 ``clk`` cycles after it rises. A later completion
+       is reported once the ring reset ends.
    * - both
      - Both of the above.
 
 Neither reset alone creates a start, an unload or a completion.
+
+Assert ``ring_rst_n`` on every block of a ring together, and begin a fresh
+packet after the ring reset ends. A block that leaves reset counts the next
+valid byte as byte 0, and a block whose ring reset cuts a packet in two also
+cuts it for the blocks downstream.
 
 Edge stream
 -----------
@@ -140,8 +148,9 @@ Malformed streams have a defined outcome:
 
 * Source indices beyond a row's ``in_degree`` are ignored, as are source
   entries that arrive before the stream's first header.
-* A row that the stream's last beat leaves short of its ``in_degree`` is
-  applied with the sources that it received.
+* A row that is still short of its ``in_degree`` when the next header or
+  the stream's last beat arrives is applied with the sources that it
+  received. Sources after that header belong to the new row.
 * Several rows for one destination are all applied, in stream order. Each
   adds to the residual, and the last one sets the word.
 * A vertex that has no row in the stream keeps its word in the next set,
@@ -410,13 +419,16 @@ The ring node holds one pending command, which it sends to the core once the
 core is ready: out of reset, idle, holding no command and with its previous
 completion acknowledged. A command written while another is pending is
 discarded and sets ``dropped``. A command written while one is in flight but
-none is pending waits as the pending one, so you can write ``UNLOAD`` and then
-``START`` and they run in that order.
+none is pending waits as the pending one. While the block is idle a command is
+sent within a few ``ring_clk`` cycles, so ``UNLOAD`` and ``START`` in
+consecutive packets run in that order. While it is busy the second one would
+be discarded, so poll ``busy`` before you write a command.
 
-A ``START`` carries the values of ``DAMPING``, ``TELEPORT`` and
-``VERTEX_COUNT`` at the moment it is sent. The core copies them into its own
-registers when it receives the command, so ring writes during an iteration
-take effect at the next start. An ``UNLOAD`` carries ``VERTEX_COUNT`` alike.
+A command carries the values of ``DAMPING``, ``TELEPORT`` and
+``VERTEX_COUNT`` at the moment it is sent. An iteration uses the first two and
+an unload the third. The core copies them into its own registers when it
+receives the command, so ring writes during an iteration or an unload take
+effect at the next command.
 
 Each command completes with a report that updates ``RESIDUAL``,
 ``CONFLICTS``, ``CYCLES`` and ``set`` (an unload leaves the first three as

@@ -1,0 +1,199 @@
+// Vertex load and unload
+
+module load_unload (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+
+    input  wire [63:0]   vertex_in_tdata,
+    input  wire          vertex_in_tvalid,
+    output reg           vertex_in_tready,
+    input  wire          vertex_in_tlast,
+    input  wire          load_allow,
+    output wire          load_accept,
+
+    output reg           load_valid,
+    output wire [3:0]    load_bank,
+    output wire [7:0]    load_address,
+    output reg  [63:0]   load_data,
+
+    input  wire          unload_start,
+    input  wire [12:0]   unload_count,
+    output reg           unload_valid,
+    output wire [3:0]    unload_bank,
+    output wire [7:0]    unload_address,
+    input  wire [1023:0] bank_read_data,
+
+    output wire [63:0]   out_data,
+    output wire          out_last,
+    output wire          out_valid,
+    input  wire          out_ready,
+    input  wire          port_last_accept,
+    output reg           unload_done
+);
+
+    localparam [2:0] FIFO_DEPTH = 3'd4;
+
+    // Register each load word with its vertex index
+    reg  [11:0] next_index;
+    reg  [11:0] word_index;
+    wire        load_clk;
+
+    assign load_accept = vertex_in_tvalid & vertex_in_tready;
+    assign load_bank = word_index[3:0];
+    assign load_address = word_index[11:4];
+
+    clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (load_accept),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk)
+    );
+
+    always @(posedge load_clk) begin
+        load_data <= vertex_in_tdata;
+        word_index <= next_index;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            vertex_in_tready <= 1'b0;
+            load_valid <= 1'b0;
+            next_index <= 12'd0;
+        end else begin
+            vertex_in_tready <= load_allow;
+            load_valid <= load_accept;
+            if (load_accept)
+                next_index <= vertex_in_tlast ? 12'd0 : next_index + 12'd1;
+        end
+    end
+
+    // Issue unload reads while the output FIFO has room for them
+    reg         unload_active;
+    reg  [12:0] remaining;
+    reg  [11:0] issue_index;
+    reg  [2:0]  credits;
+    reg  [11:0] read_index;
+    reg         read_last;
+
+    wire [12:0] limit = (unload_count > 13'd4096) ? 13'd4096 : unload_count;
+    wire        fifo_pop;
+
+    // Reuse a credit in the cycle that it returns, so that four cover the read loop
+    wire        issue = unload_active & ((credits != 3'd0) | fifo_pop);
+
+    assign unload_bank = read_index[3:0];
+    assign unload_address = read_index[11:4];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            unload_active <= 1'b0;
+            remaining <= 13'd0;
+            issue_index <= 12'd0;
+            credits <= FIFO_DEPTH;
+            unload_valid <= 1'b0;
+            read_index <= 12'd0;
+            read_last <= 1'b0;
+            unload_done <= 1'b0;
+        end else begin
+            if (unload_start) begin
+                unload_active <= (limit != 13'd0);
+                remaining <= limit;
+                issue_index <= 12'd0;
+            end else if (issue) begin
+                unload_active <= (remaining != 13'd1);
+                remaining <= remaining - 13'd1;
+                issue_index <= issue_index + 12'd1;
+            end
+            credits <= credits - {2'b00, issue} + {2'b00, fifo_pop};
+            unload_valid <= issue;
+            read_index <= issue_index;
+            read_last <= (remaining == 13'd1);
+            unload_done <= port_last_accept | (unload_start & (limit == 13'd0));
+        end
+    end
+
+    // Follow each read to the read-data registers
+    reg       sent_valid;
+    reg [3:0] sent_bank;
+    reg       sent_last;
+    reg       fetched_valid;
+    reg [3:0] fetched_bank;
+    reg       fetched_last;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sent_valid <= 1'b0;
+            fetched_valid <= 1'b0;
+        end else begin
+            sent_valid <= unload_valid;
+            fetched_valid <= sent_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        sent_bank <= unload_bank;
+        sent_last <= read_last;
+        fetched_bank <= sent_bank;
+        fetched_last <= sent_last;
+    end
+
+    reg [63:0] read_word;
+    integer    bank;
+
+    always @* begin
+        read_word = 64'd0;
+        for (bank = 0; bank < 16; bank = bank + 1)
+            read_word = read_word | (bank_read_data[64*bank +: 64] & {64{fetched_bank == bank[3:0]}});
+    end
+
+    // Queue words in front of the output slice
+    reg  [1:0]   write_pointer;
+    reg  [1:0]   read_pointer;
+    reg  [2:0]   fifo_count;
+    wire [259:0] fifo_words;
+    wire         fifo_write = fetched_valid;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < FIFO_DEPTH; entry = entry + 1) begin : queue
+            reg [64:0] word;
+            wire       entry_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (fifo_write & (write_pointer == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= {fetched_last, read_word};
+            end
+
+            assign fifo_words[65*entry+64 -: 65] = word;
+        end
+    endgenerate
+
+    wire [64:0] head = fifo_words[65*read_pointer +: 65];
+
+    assign out_valid = (fifo_count != 3'd0);
+    assign out_data = head[63:0];
+    assign out_last = head[64];
+    assign fifo_pop = out_valid & out_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            fifo_count <= 3'd0;
+        end else begin
+            if (fifo_write)
+                write_pointer <= write_pointer + 2'd1;
+            if (fifo_pop)
+                read_pointer <= read_pointer + 2'd1;
+            fifo_count <= fifo_count + {2'b00, fifo_write} - {2'b00, fifo_pop};
+        end
+    end
+
+endmodule
