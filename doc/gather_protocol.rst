@@ -284,9 +284,9 @@ tile 0 lane 0 and tile 1 lane 0.
        first request.
    * - In-order issue asserted at D = 3, both models
      - (reachability)
-     - Lane 0 takes vertices 0, 0 and 1. The second entry waits on bank 0,
-       and vertex 1 is issued ahead of it. The same assertion passes at
-       D = 2.
+     - One lane takes vertices 0, 0 and 1 (lane 0 in the messages model,
+       lane 1 in the pipeline model). The second entry waits on bank 0, and
+       vertex 1 is issued ahead of it. The same assertion passes at D = 2.
 
 Testbench cases
 ---------------

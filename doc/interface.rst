@@ -606,8 +606,14 @@ entries go to the tile that owns the row: a header to the owner of its
 destination, and source entries to the owner of the row that is open when
 they arrive. Empty and reserved entries, and sources before the first header,
 are not sent. After the beat with ``edge_tlast`` the feeder sends every tile
-an end marker, an entry of kind 11, in slot 0. The top sends a slot to a tile
-only while it holds a credit for it.
+an end marker, an entry of kind 11, alone in slot 0. A tile takes the slots of
+one cycle in slot order. The top sends a slot to a tile only while it holds a
+credit for it.
+
+The top pulses ``control_start`` only while every tile shows ``status_done``
+or has just left reset, and holds ``control_damping`` and
+``control_teleport`` from the cycle of the pulse. ``status_done`` falls 2
+cycles after the pulse reaches the pin.
 
 The gather protocol between tiles and banks:
 
@@ -621,4 +627,5 @@ The gather protocol between tiles and banks:
 * A request registered in a tile's request register in cycle c returns in
   the tile's input register in cycle c + 4 when its bank has no other
   request. Each cycle of contention adds one cycle.
-* A return carries no tag. The lane and the bank identify the request.
+* A return carries no tag. The lane and the bank identify the request. A
+  lane can receive returns from several banks in one cycle.

@@ -419,7 +419,7 @@ and D = 2, the smallest size at which two lanes meet at one bank while one
 lane has requests at both. They check that a return is taken only by the
 entry that issued to that bank, that each entry gets the word of its bank,
 that entries retire in allocation order and that no request waits forever
-under round-robin service. Each model's file states what it leaves out.
+under round-robin service. "Gather protocol model check" states what each model leaves out.
 
 Floorplan
 ---------

@@ -268,6 +268,10 @@ def make_malformed():
             entries += source_entries(in_degree)
             entries += source_entries(rng.randint(1, 6))
 
+        # Leave the row short, so that the next header cuts it
+        elif style == 3 and in_degree:
+            entries += source_entries(rng.randint(0, in_degree - 1))
+
         else:
             entries += source_entries(in_degree)
 
