@@ -53,14 +53,17 @@ What each reset does:
    * - Event
      - Effect
    * - ``rst_n`` alone
-     - Every core register returns to its reset value. A running iteration,
-       load or unload is abandoned. The current set becomes set A. SRAM
+     - Every core register returns to its reset value, except the report
+       words (residual, conflict count, cycle count) of the last completion.
+       A running iteration, load or unload is abandoned. The current set becomes set A. SRAM
        contents are kept, but a set that an abandoned iteration was writing
        holds a mixture of old and new words. The ring node discards any
-       command pending or in flight, and sets ``STATUS.aborted`` if it
-       discarded one. It clears ``STATUS.set`` and keeps every other ring
-       register. No
-       completion is reported for the abandoned work.
+       command pending or in flight, and any command written while the core
+       is in reset, and sets ``STATUS.aborted`` if it discarded one. It clears
+       ``STATUS.set`` and keeps every other ring register. No completion is
+       reported for the abandoned work. A completion that was already
+       crossing to the ring when ``rst_n`` fell may still be reported, with
+       its own results.
    * - ``ring_rst_n`` alone
      - Every ring register returns to its reset value and a pending command
        is discarded. The core discards a command that it has received but not
@@ -71,7 +74,8 @@ What each reset does:
        falls until 2 or 3 ``clk`` cycles after it rises. A later completion
        is reported once the ring reset ends.
    * - both
-     - Both of the above.
+     - Both of the above. The ring registers, ``STATUS`` included, read their
+       reset values afterwards.
 
 Neither reset alone creates a start, an unload or a completion.
 
@@ -228,6 +232,9 @@ iteration or unloading. The order where they meet:
      - The core holds it and begins it when the block is idle.
    * - Load word accepted in the cycle that a held command could begin
      - The load wins. The command begins after the load's last word.
+   * - Block becomes idle with a command held and load words offered
+     - The order is free. Whichever begins first runs to its end, and the
+       other waits.
    * - Edge beats offered outside an iteration
      - ``edge_tready`` stays low. Beats are taken only between a start and
        the stream's last beat.
@@ -326,7 +333,7 @@ zero the block is the target: it forwards byte 0 with ``served`` set and
 performs the access. A packet with ``served`` set passes unchanged. For a
 read, the target replaces bytes 2 to 9 with the register's value. For a
 write, the target forwards the bytes unchanged and writes the register when
-byte 9 arrives. Writes to read-only bits are ignored, and unused bits read 0.
+byte 9 arrives. A read returns the register's value when byte 1 arrives. Writes to read-only bits are ignored, and unused bits read 0.
 
 Registers:
 
@@ -391,6 +398,8 @@ Registers:
    * - 0
      - ``busy``
      - A command is pending in the ring node, or sent and not yet completed.
+       After a ring reset it stays clear while an iteration that began before
+       the reset runs on, so poll ``done`` in that case.
    * - 1
      - ``done``
      - Set when an iteration completes. Cleared when a ``START`` is sent to
@@ -505,8 +514,9 @@ Scan
 
 Chain k of ``gas_top`` runs through the top's own segment k and then chain k
 of tiles 0 to 7. Chain 7 starts with the ring-clock registers, followed by a
-lockup latch. Chains are stitched at layout. In the RTL ``scan_out`` is
-driven low.
+lockup latch. Chains are stitched at layout. In the RTL each tile drives its
+``scan_out`` low and the top passes chain k from tile to tile, so ``scan_out``
+is low.
 
 Tile ports
 ----------

@@ -108,7 +108,6 @@ module gas_top_tb;
     string case_root;
     integer errors;
     integer cycle;
-    integer ring_cycle;
     integer watchdog_cycles;
     integer selected_test;
 
@@ -147,12 +146,11 @@ module gas_top_tb;
     reg [63:0] last_status;
     integer last_cycles;
     integer start_write_cycle;
-    integer ring_write_cycle;
     integer idle_seen_cycle;
     integer iteration_source_tag;
     integer iteration_stream_target;
     bit custom_pending;
-    bit report_brief;
+    bit report_short;
     integer drain_cycles;
 
     // core reset tracking
@@ -183,7 +181,6 @@ module gas_top_tb;
     integer edge_ready_ticks;
     integer edge_ready_first_cycle;
     bit edge_ready_first_pending;
-    integer edge_beats_taken;
     bit edge_valid_seen;
     bit edge_ready_seen;
 
@@ -199,7 +196,6 @@ module gas_top_tb;
     bit load_abort;
     integer load_gap_percent;
     integer load_first_cycle;
-    integer load_last_cycle;
     integer load_words_taken;
     bit vin_valid_seen;
     bit vin_ready_seen;
@@ -436,7 +432,6 @@ module gas_top_tb;
             end
             if (stream_beat == 0) stream_first_cycle = cycle;
             stream_in_progress = 1'b1;
-            edge_beats_taken = edge_beats_taken + 1;
             if (stream_beat == case_beats - 1) begin
                 stream_finished = stream_finished + 1;
                 stream_active = 1'b0;
@@ -460,7 +455,6 @@ module gas_top_tb;
                 load_finished = load_finished + 1;
                 load_active = 1'b0;
                 load_in_progress = 1'b0;
-                load_last_cycle = cycle;
             end
             load_index = load_index + 1;
             vin_valid_seen = 1'b0;
@@ -651,7 +645,6 @@ module gas_top_tb;
     task ring_tick();
         bit drive;
         bit garbage;
-        ring_cycle = ring_cycle + 1;
 
         // Follow the ring reset
         if (!ring_rst_at_edge) begin
@@ -785,7 +778,6 @@ module gas_top_tb;
     task automatic ring_write(input [2:0] index, input [63:0] value);
         reg [63:0] ignored;
         ring_packet(8'h00, {1'b1, 4'b0, index}, value, ignored);
-        ring_write_cycle = cycle;
         if (index == VERTEX_COUNT) shadow_vertex_count = value & 64'h1FFF;
     endtask
 
@@ -805,15 +797,15 @@ module gas_top_tb;
         end
     endtask
 
-    // Check the ring registers' reset values; the brief form reads STATUS and RESIDUAL only
-    task automatic expect_reset_registers_body(input bit check_busy, input bit check_aborted, input bit brief, input string label);
+    // Check the ring registers' reset values; the short form reads STATUS and RESIDUAL only
+    task automatic expect_reset_registers_body(input bit check_busy, input bit check_aborted, input bit short_check, input string label);
         reg [63:0] care;
         care = 64'h2E;
         if (check_busy) care[BUSY] = 1'b1;
         if (check_aborted) care[ABORTED] = 1'b1;
         expect_status(64'h0, care, label);
         expect_register(RESIDUAL, 64'h0, label);
-        if (!brief) begin
+        if (!short_check) begin
             expect_register(CONTROL, 64'h0, label);
             expect_register(DAMPING, 64'h0, label);
             expect_register(TELEPORT, 64'h0, label);
@@ -950,7 +942,7 @@ module gas_top_tb;
         if (custom_pending) begin
             set_tag[next_set] = CUSTOM;
             custom_pending = 1'b0;
-        report_brief = 1'b0;
+        report_short = 1'b0;
         drain_cycles = 40;
         end else if (source_tag >= 0 && source_tag < case_iterations) begin
             set_tag[next_set] = source_tag + 1;
@@ -1015,7 +1007,6 @@ module gas_top_tb;
     task automatic send_start();
         post_start();
         wait (ring_responses == ring_requests);
-        ring_write_cycle = cycle;
         start_write_cycle = cycle;
     endtask
 
@@ -1048,7 +1039,7 @@ module gas_top_tb;
         if (last_status[SET] !== current_set[0]) fail($sformatf("%s: STATUS.set %b, expected %0d", label, last_status[SET], current_set));
         ring_read(RESIDUAL, residual);
         shadow_residual = residual;
-        if (report_brief) begin
+        if (report_short) begin
             conflicts = shadow_conflicts;
             cycles = shadow_cycles;
         end else begin
@@ -1065,8 +1056,8 @@ module gas_top_tb;
         if (residual !== {16'h0, expected_residual}) begin
             fail($sformatf("%s: RESIDUAL %012h, expected %012h", label, residual, expected_residual));
         end
-        if (!report_brief && cycles < window) fail($sformatf("%s: CYCLES %0d shorter than the %0d cycles the stream took", label, cycles, window));
-        if (!report_brief && cycles > idle_seen_cycle - start_write_cycle + 32) begin
+        if (!report_short && cycles < window) fail($sformatf("%s: CYCLES %0d shorter than the %0d cycles the stream took", label, cycles, window));
+        if (!report_short && cycles > idle_seen_cycle - start_write_cycle + 32) begin
             fail($sformatf("%s: CYCLES %0d longer than the %0d cycles from START to idle", label, cycles, idle_seen_cycle - start_write_cycle));
         end
         if (conflicts > 16 * cycles) fail($sformatf("%s: CONFLICTS %0d above 16 per cycle", label, conflicts));
@@ -1140,6 +1131,7 @@ module gas_top_tb;
         wait_status_body(BUSY, 1'b0, 40 * words + 40000, label);
         wait_cycles(8);
         if (unload_received != words) fail($sformatf("%s: %0d words unloaded, expected %0d", label, unload_received, words));
+        if (unload_tlast_count != ((words > 0) ? 1 : 0)) fail($sformatf("%s: vertex_out_tlast seen on %0d words", label, unload_tlast_count));
         check_unload_words_body(words, set_tag[current_set], label);
         if (last_status[SET] !== current_set[0]) fail($sformatf("%s: STATUS.set %b after the unload, expected %0d", label, last_status[SET], current_set));
         note($sformatf("%s: unloaded %0d words, matching %s", label, words, tag_name(set_tag[current_set])));
@@ -1193,8 +1185,8 @@ module gas_top_tb;
         end
     end
 
-    task automatic expect_reset_registers(input bit check_busy, input bit check_aborted, input bit brief, input string label);
-        run_operation(OPERATION_RESET_REGISTERS, check_busy, check_aborted, brief, label);
+    task automatic expect_reset_registers(input bit check_busy, input bit check_aborted, input bit short_check, input string label);
+        run_operation(OPERATION_RESET_REGISTERS, check_busy, check_aborted, short_check, label);
     endtask
 
     task automatic wait_status(input integer bit_index, input bit value, input integer limit, input string label);
@@ -1229,7 +1221,6 @@ module gas_top_tb;
         integer seed;
         errors = 0;
         cycle = 0;
-        ring_cycle = 0;
         watchdog_cycles = 400000;
         selected_test = 0;
         read_clock_period();
@@ -1280,7 +1271,6 @@ module gas_top_tb;
         edge_ready_ticks = 0;
         edge_ready_first_cycle = 0;
         edge_ready_first_pending = 1'b0;
-        edge_beats_taken = 0;
         edge_valid_seen = 1'b0;
         edge_ready_seen = 1'b0;
         load_length = 0;
@@ -1293,7 +1283,6 @@ module gas_top_tb;
         load_abort = 1'b0;
         load_gap_percent = 0;
         load_first_cycle = 0;
-        load_last_cycle = 0;
         load_words_taken = 0;
         vin_valid_seen = 1'b0;
         vin_ready_seen = 1'b0;
@@ -1354,7 +1343,6 @@ module gas_top_tb;
         last_status = 64'h0;
         last_cycles = 0;
         start_write_cycle = 0;
-        ring_write_cycle = 0;
         idle_seen_cycle = 0;
         iteration_source_tag = UNKNOWN;
         iteration_stream_target = 0;

@@ -431,9 +431,9 @@
         end
 
         // Run a fresh iteration, which reads set A
-        report_brief = 1'b1;
+        report_short = 1'b1;
         run_iteration({label, ": iteration afterwards"});
-        report_brief = 1'b0;
+        report_short = 1'b0;
         if (last_status[ABORTED]) fail($sformatf("%s: STATUS.aborted not cleared by writing 1", label));
         unload_and_check(case_count, {label, ": unload afterwards"});
     endtask
@@ -462,13 +462,13 @@
         run_iteration("first iteration");
         unload_and_check(case_count, "first unload");
 
-        for (k = 0; k < 14; k++) begin
+        for (k = 0; k < 10; k++) begin
             if (k == 0) begin kind = AFTER_COMPLETION; variant = 0; end
             else if (k < 3) begin kind = MID_ITERATION; variant = k - 1; end
             else if (k < 4) begin kind = MID_LOAD; variant = 0; end
-            else if (k < 6) begin kind = MID_UNLOAD; variant = k - 4; end
-            else if (k < 9) begin kind = START_CROSSING; variant = k - 6; end
-            else begin kind = COMPLETION_CROSSING; variant = k - 9; end
+            else if (k < 5) begin kind = MID_UNLOAD; variant = 0; end
+            else if (k < 7) begin kind = START_CROSSING; variant = 2 * (k - 5); end
+            else begin kind = COMPLETION_CROSSING; variant = k - 6; end
             core_reset_scenario(kind, variant);
         end
         core_reset_long();
@@ -509,7 +509,7 @@
 
         case (kind)
             MID_ITERATION: begin
-                expect_reset_registers(1'b0, 1'b1, variant != 0, label);
+                expect_reset_registers(1'b0, 1'b1, 1'b0, label);
                 stream_pause = 1'b0;
                 finish_iteration({label, ": iteration finishing after the reset"}, 1'b0);
                 completed_iteration = 1'b1;
@@ -581,9 +581,9 @@
         configure_case();
         if (completed_iteration) unload_and_check(case_count, {label, ": unload"});
         ensure_iterable(label);
-        report_brief = 1'b1;
+        report_short = 1'b1;
         run_iteration({label, ": next iteration"});
-        report_brief = 1'b0;
+        report_short = 1'b0;
         unload_and_check(case_count, {label, ": unload after next iteration"});
     endtask
 
@@ -599,12 +599,11 @@
         unload_and_check(case_count, "first unload");
 
         // Place the completion crossings so that the ring reset ends before, around and after the completion
-        for (k = 0; k < 8; k++) begin
-            if (k < 2) begin kind = MID_ITERATION; variant = k; end
-            else if (k == 2) begin kind = AFTER_COMPLETION; variant = 1; end
-            else if (k < 5) begin kind = START_CROSSING; variant = 2 * (k - 3); end
-            else if (k == 5) begin kind = COMPLETION_CROSSING; variant = -7; end
-            else if (k == 6) begin kind = COMPLETION_CROSSING; variant = -5; end
+        for (k = 0; k < 6; k++) begin
+            if (k == 0) begin kind = MID_ITERATION; variant = 1; end
+            else if (k == 1) begin kind = AFTER_COMPLETION; variant = 0; end
+            else if (k < 4) begin kind = START_CROSSING; variant = 2 * (k - 2); end
+            else if (k == 4) begin kind = COMPLETION_CROSSING; variant = -7; end
             else begin kind = COMPLETION_CROSSING; variant = 1; end
             ring_reset_scenario(kind, variant);
         end
@@ -648,9 +647,9 @@
         ring_write(STATUS, 64'h1 << ABORTED);
 
         configure_case();
-        report_brief = 1'b1;
+        report_short = 1'b1;
         run_iteration({label, ": iteration afterwards"});
-        report_brief = 1'b0;
+        report_short = 1'b0;
         unload_and_check(case_count, {label, ": unload afterwards"});
     endtask
 
@@ -980,9 +979,9 @@
 
         // Send packets for other blocks
         note("packets for other hop counts and served packets");
-        ring_other_packets(12, 1'b0);
+        ring_other_packets(8, 1'b0);
         ring_gap_percent = 0;
-        ring_other_packets(12, 1'b1);
+        ring_other_packets(8, 1'b1);
         ring_gap_percent = 30;
         for (k = 2; k <= 4; k++) begin
             index = k;

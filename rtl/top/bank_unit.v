@@ -74,6 +74,7 @@ module bank_unit #(
         end
     endgenerate
 
+    // Free a slot when it is served
     always @(posedge clk) begin
         if (!rst_n)
             occupied <= 16'd0;
@@ -197,11 +198,13 @@ module bank_unit #(
         half_select <= winner_rank;
     end
 
+    // Decode the winner into one-hot lane valids
     reg [15:0] winner_valid;
+    integer    lane_index;
 
     always @* begin
-        for (index = 0; index < 16; index = index + 1)
-            winner_valid[index] = gather_read & (winner_lane == index[3:0]);
+        for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1)
+            winner_valid[lane_index] = gather_read & (winner_lane == lane_index[3:0]);
     end
 
     always @(posedge clk) begin

@@ -73,9 +73,9 @@ module ring_node (
     reg [7:0] out_byte;
 
     always @* begin
-        if (byte_first & ~served)
+        if (ring_in_valid & byte_first & ~served)
             out_byte = hops_zero ? 8'h80 : {1'b0, hops - 7'd1};
-        else if (reply)
+        else if (ring_in_valid & reply)
             out_byte = shift[7:0];
         else
             out_byte = ring_in_data;
