@@ -75,9 +75,10 @@ def make_small():
     for destination in range(vertex_count):
         in_degree = rng.randint(0, 8)
         rows.append((destination, [rng.randrange(vertex_count) for _ in range(in_degree)]))
-    ranks = [rng.randrange(1 << 25) for _ in range(vertex_count)]
+    # Spread the ranks over every magnitude, so that sums and products reach every bit
+    ranks = [rng.randrange(1 << rng.randint(0, 32)) for _ in range(vertex_count)]
     words, reciprocal = pagerank_words(rows, vertex_count, ranks)
-    return Case("small", PAGERANK_DAMPING, teleport_for(vertex_count), words,
+    return Case("small", 0xE3A7, teleport_for(vertex_count), words,
                 dense_entries(rows, reciprocal), 2)
 
 
