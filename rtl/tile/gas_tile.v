@@ -29,18 +29,22 @@ module gas_tile #(
     output wire [47:0]  status_residual
 );
 
-    wire reset_active;
-    assign reset_active = ~rst_n;
+    // Register the reset at its pin, so that no port drives a clock gate's enable
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
 
     // Chains are stitched at layout
     assign scan_out = 8'd0;
 
-    // Register the returns, each bank's data only when it is for this tile
+    // Register the returns
     reg  [31:0]  return_valid_reg;
     wire [511:0] return_data_reg;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             return_valid_reg <= 32'd0;
         end else begin
             return_valid_reg <= return_valid;
@@ -50,17 +54,10 @@ module gas_tile #(
     genvar bank;
     generate
         for (bank = 0; bank < 16; bank = bank + 1) begin : gen_return
-            wire       return_clk;
             reg [31:0] data;
 
-            clock_gate u_return_gate (
-                .clk         (clk),
-                .enable      (return_valid[bank] | return_valid[16+bank] | reset_active),
-                .test_enable (scan_en),
-                .gated_clk   (return_clk)
-            );
-
-            always @(posedge return_clk) begin
+            // Take the data every cycle, because an enable from the port would meet the early clock of a gate
+            always @(posedge clk) begin
                 data <= return_data[32*bank+31:32*bank];
             end
 
@@ -72,24 +69,17 @@ module gas_tile #(
     reg        start;
     reg [15:0] damping;
     reg [31:0] teleport;
-    wire       control_clk;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             start <= 1'b0;
         end else begin
             start <= control_start;
         end
     end
 
-    clock_gate u_control_gate (
-        .clk         (clk),
-        .enable      (control_start | reset_active),
-        .test_enable (scan_en),
-        .gated_clk   (control_clk)
-    );
-
-    always @(posedge control_clk) begin
+    // Copy the configuration every cycle, since the top holds it from the start pulse on
+    always @(posedge clk) begin
         damping <= control_damping;
         teleport <= control_teleport;
     end
@@ -102,7 +92,7 @@ module gas_tile #(
 
     row_queue u_row_queue (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .scan_en     (scan_en),
         .feed_data   (feed_data),
         .feed_valid  (feed_valid),
@@ -129,7 +119,7 @@ module gas_tile #(
 
     lane_dealer u_dealer (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .start            (start),
         .head_valid       (head_valid),
@@ -163,7 +153,7 @@ module gas_tile #(
 
     row_descriptors u_descriptors (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .push             (descriptor_push),
         .push_data        (descriptor_data),
@@ -203,7 +193,7 @@ module gas_tile #(
         .DEPTH (RETURN_DEPTH)
     ) u_lane0_buffer (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .scan_en       (scan_en),
         .alloc_valid   (alloc_valid[0]),
         .alloc_address (alloc_source[11:4]),
@@ -229,7 +219,7 @@ module gas_tile #(
         .DEPTH (RETURN_DEPTH)
     ) u_lane0_issue (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .waiting         (lane0_waiting),
         .entry_bank      (lane0_entry_bank),
         .entry_address   (lane0_entry_address),
@@ -251,7 +241,7 @@ module gas_tile #(
 
     lane_accumulator u_lane0_accumulator (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .scan_en            (scan_en),
         .head_ready         (lane0_head_ready),
         .head_data          (lane0_head_data),
@@ -270,7 +260,7 @@ module gas_tile #(
         .WIDTH (77)
     ) u_lane0_partials (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_n),
         .scan_en   (scan_en),
         .push      (lane0_push),
         .push_data ({lane0_push_sum, lane0_push_old_rank}),
@@ -305,7 +295,7 @@ module gas_tile #(
         .DEPTH (RETURN_DEPTH)
     ) u_lane1_buffer (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .scan_en       (scan_en),
         .alloc_valid   (alloc_valid[1]),
         .alloc_address (alloc_source[23:16]),
@@ -331,7 +321,7 @@ module gas_tile #(
         .DEPTH (RETURN_DEPTH)
     ) u_lane1_issue (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .waiting         (lane1_waiting),
         .entry_bank      (lane1_entry_bank),
         .entry_address   (lane1_entry_address),
@@ -353,7 +343,7 @@ module gas_tile #(
 
     lane_accumulator u_lane1_accumulator (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .scan_en            (scan_en),
         .head_ready         (lane1_head_ready),
         .head_data          (lane1_head_data),
@@ -372,7 +362,7 @@ module gas_tile #(
         .WIDTH (45)
     ) u_lane1_partials (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_n),
         .scan_en   (scan_en),
         .push      (lane1_push),
         .push_data (lane1_push_sum),
@@ -392,7 +382,7 @@ module gas_tile #(
 
     segmented_adder u_adder (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .lane0_valid      (lane0_partial_valid),
         .lane0_partial    (lane0_partial),
@@ -414,7 +404,7 @@ module gas_tile #(
 
     apply u_apply (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .scan_en         (scan_en),
         .start           (start),
         .damping         (damping),
@@ -433,7 +423,7 @@ module gas_tile #(
 
     // Report done once every row before the end marker has been written
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             status_done <= 1'b0;
         end else begin
             status_done <= ended & descriptors_empty & ~adder_busy & ~apply_busy & ~start;
