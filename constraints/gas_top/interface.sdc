@@ -1,0 +1,55 @@
+# gas_top interfaces
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# Count port delays from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# edge stream and vertex load, north edge
+set stream_inputs [get_ports {edge_tdata* edge_tvalid edge_tlast vertex_in_tdata* vertex_in_tvalid vertex_in_tlast vertex_out_tready}]
+set stream_outputs [get_ports {edge_tready vertex_in_tready vertex_out_tdata* vertex_out_tvalid vertex_out_tlast}]
+set_input_delay {*}$core_outside -max $::stream_delay $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max $::stream_delay $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# pass-through and credits, west and east edges
+set forward_inputs [get_ports {forward_in* credit_in*}]
+set forward_outputs [get_ports {forward_out* credit_out*}]
+set_input_delay {*}$core_outside -max $::forward_delay $forward_inputs
+set_input_delay {*}$core_outside -min 0 $forward_inputs
+set_output_delay {*}$core_outside -max $::forward_delay $forward_outputs
+set_output_delay {*}$core_outside -min 0 $forward_outputs
+
+# register ring, south edge
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay {*}$ring_outside -max $::ring_delay $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max $::ring_delay $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# scan, south edge
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -max $::scan_delay $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $::scan_delay [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Scan ports carry only shift data, which changes with the clocks at 10 ns.
+# Where clk runs faster, their paths get as many core cycles as one shift
+# cycle holds, so that they are timed as in shift.
+if {$::scan_cycles > 1} {
+    # Scan inputs: one shift cycle for setup.
+    set_multicycle_path -setup $::scan_cycles -from $scan_inputs
+    # Scan inputs: hold stays at the launch edge.
+    set_multicycle_path -hold [expr {$::scan_cycles - 1}] -from $scan_inputs
+    # Scan outputs: one shift cycle for setup.
+    set_multicycle_path -setup $::scan_cycles -to [get_ports scan_out*]
+    # Scan outputs: hold stays at the launch edge.
+    set_multicycle_path -hold [expr {$::scan_cycles - 1}] -to [get_ports scan_out*]
+}

@@ -1,0 +1,48 @@
+# gas_tile settings
+
+set design gas_tile
+
+# Libraries. LVT comes first, so flops, clock buffers, ties and taps are LVT.
+set vt_list {LVT RVT SLVT}
+set corners {slow fast}
+set timing_corner slow
+set hold_corner fast
+
+# synthesis
+set synth_blackboxes {}
+set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+# Leave adders to the generic map with Kogge-Stone carry logic, because the
+# kit's FAx1 and HAxp5 chains are slow at this period.
+set synth_adder_map {}
+set synth_carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth_booth 1
+set synth_period_ps 941
+set synth_cell_estimate 24000
+
+# Floorplan. A tile twice as wide as high keeps the top at 2:1 near the
+# present area, with four tiles and their channels across and two tiles and
+# the 150 um band up. The margin of four rows leaves room at the pin edge.
+set floorplan_utilization 0.58
+set floorplan_aspect 2.0
+set floorplan_margin 1.08
+set floorplan_die {}
+
+# routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set layer_adjustment 0.25
+
+# placement
+set place_density 0.68
+set place_padding 0
+set place_repair_setup 1
+
+# picture, register groups by unit
+set picture_groups {
+    {gen_return* return_valid_reg* feed_*}
+    {u_row_queue.*}
+    {u_dealer.* u_descriptors.*}
+    {u_lane0_* lane0_*}
+    {u_lane1_* lane1_*}
+    {u_adder.* u_apply.* write_* status_* row_*}
+}

@@ -1,0 +1,35 @@
+# gas_top power grid
+
+# connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 follow the rows and reach M5 straps at the tile's
+# pitch. The M8 and M9 mesh spans the die and carries the block's pins.
+# M7 carries no supply, so that it stays free for the north and south ports
+# that cross the tile rows.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Space the cuts of the stacks and of V8 to the deck's rules, which
+# pdngen's default arrays break above M6.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAMs: M5 straps across their M4 supply pins, stacked up to M8
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# Tiles: stacked vias from the M9 straps down to the tiles' M6 pins, which
+# run parallel to M8
+define_pdn_grid -name tile -macro -cells gas_tile -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.078 0.078}

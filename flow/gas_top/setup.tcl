@@ -1,0 +1,172 @@
+# gas_top settings
+
+set design gas_top
+
+# libraries
+# LVT comes first, as in the tile, so flops, clock buffers, ties and taps are LVT.
+set vt_list {LVT RVT SLVT}
+set corners {slow fast}
+set timing_corner slow
+set hold_corner fast
+
+# tile views
+# Take the tile's abstract and timing views from its own build once they
+# exist; until then a placeholder of the tile's estimated outline stands in.
+set tile_views build/gas_tile/views
+set tile_lef $tile_views/gas_tile.lef
+set tile_libs [dict create slow $tile_views/gas_tile_slow.lib fast $tile_views/gas_tile_fast.lib]
+if {![file exists $tile_lef]} {
+    set placeholder $::env(FLOW_BUILD)/placeholder
+    set tile_lef $placeholder/gas_tile.lef
+    set tile_libs [dict create slow $placeholder/gas_tile_slow.lib fast $placeholder/gas_tile_fast.lib]
+    if {![file exists $tile_lef]} {
+        set ::env(TILE_WIDTH) 111.996
+        set ::env(TILE_HEIGHT) 50.220
+        exec yosys -q -c flow/gas_top/tile_placeholder.tcl >@ stdout 2>@ stderr
+    }
+}
+
+# SRAM views
+set sram_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+set sram_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+set macro_lefs [list $sram_lef $tile_lef]
+set macro_libs {}
+foreach corner $corners {
+    dict set macro_libs $corner [list $sram_lib [dict get $tile_libs $corner]]
+}
+
+# synthesis
+# The tile is read as its Liberty box, so its RTL is not synthesized here.
+set synth_blackboxes {}
+set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set synth_adder_map {}
+set synth_carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth_booth 0
+set synth_period_ps 941
+set synth_cell_estimate 19000
+
+# floorplan
+# The outline follows from the tile and SRAM outlines and the channels
+# between them, derived below, and not from the cell area.
+set floorplan_utilization 0.50
+set floorplan_aspect 2.0
+set floorplan_margin 1.08
+
+# read a macro's outline and pin names from its LEF
+proc lef_macro {file name} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set start [string first "MACRO $name" $text]
+    if {$start < 0} {
+        error "outline: $file has no macro $name"
+    }
+    set body [string range $text $start [string first "END $name\n" $text $start]]
+    regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $body -> width height
+    set pins [regexp -all -inline -line {^\s*PIN\s+(\S+)} $body]
+    set names {}
+    foreach {match pin} $pins { lappend names $pin }
+    return [list $width $height $names]
+}
+
+lassign [lef_macro $tile_lef gas_tile] tile_width tile_height tile_pins
+lassign [lef_macro $sram_lef fakeram_256x64] sram_width sram_height sram_pins
+
+# count the tile's wires by port
+array set tile_port_bits {}
+foreach pin $tile_pins {
+    regsub {\[[0-9]+\]$} $pin {} port
+    if {![info exists tile_port_bits($port)]} { set tile_port_bits($port) 0 }
+    incr tile_port_bits($port)
+}
+proc tile_bits {pattern} {
+    set total 0
+    foreach port [array names ::tile_port_bits $pattern] {
+        incr total $::tile_port_bits($port)
+    }
+    return $total
+}
+
+# Size the crossbar channel from the wires that cross its centre line. Every
+# broadcast spans the die and counts in full. A group that runs between one
+# tile and the middle of the channel counts for the four tiles on the far
+# side only, so half of its wires.
+set channel_wires [dict create]
+dict set channel_wires request [expr {8 * [tile_bits request_*]}]
+dict set channel_wires return_data [tile_bits return_data]
+dict set channel_wires return_valid [expr {16 * 16 / 2}]
+dict set channel_wires feed_data [tile_bits feed_data]
+dict set channel_wires feed_control [expr {8 * ([tile_bits feed_valid] + [tile_bits feed_credit]) / 2}]
+dict set channel_wires control [tile_bits control_*]
+dict set channel_wires status [expr {8 * [tile_bits status_*] / 2}]
+# load word, address and valid; unload word and valid
+dict set channel_wires load [expr {64 + 8 + 4 + 1}]
+dict set channel_wires unload [expr {64 + 1}]
+# scan_en and the links of eight chains through the tiles, two per chain
+dict set channel_wires scan [expr {1 + 2 * 8}]
+set channel_total 0
+dict for {group count} $channel_wires { incr channel_total $count }
+
+# The broadcasts run east and west on M4 (0.048 um pitch) and M6 (0.064 um)
+# at no more than 65% of their tracks, leaving the rest for vias, pin access
+# and the stacked vias of the grid.
+set channel_use 0.65
+set wires_per_um [expr {$channel_use * (1.0 / 0.048 + 1.0 / 0.064)}]
+set channel_height [expr {ceil($channel_total / $wires_per_um)}]
+
+# Stack the rows from south to north: tile row, pin gap, SRAM row, channel,
+# SRAM row, pin gap, tile row. Each bank pair is two SRAMs around a 16 um
+# bank-unit column, and a tile covers its two home pairs, one in each half.
+set column_width 16.0
+set pair_width [expr {2.0 * $sram_width + $column_width}]
+
+# The gap between a tile row and its SRAM row spreads the tile's pins that
+# run along the edge before they turn into the band: the home-bank writes
+# to both columns, the status to the channel and the scan links. It is
+# sized at the channel's 65% of M4 and M6, with 2 um more for pin access.
+set gap_wires [expr {[tile_bits write_*] + [tile_bits status_*] + [tile_bits scan_in] + [tile_bits scan_out]}]
+set pin_gap [expr {ceil($gap_wires / $wires_per_um) + 2.0}]
+set tile_channel 12.0
+set end_minimum 16.0
+set outline_margin $floorplan_margin
+if {$tile_width < 2.0 * $pair_width} {
+    error "outline: the tile is $tile_width um wide and must cover two bank pairs of $pair_width um"
+}
+
+# Make the die twice as wide as high. What the tile row leaves of the width
+# goes to both ends of the band, for the pass-through stages. A short end
+# grows the channel, since each micron of height gives a micron to each end.
+set band_height [expr {2.0 * $sram_height + $channel_height}]
+set outline_height [expr {2.0 * $outline_margin + 2.0 * $tile_height + 2.0 * $pin_gap + $band_height}]
+set tile_row_width [expr {4.0 * $tile_width + 3.0 * $tile_channel}]
+set band_end [expr {($outline_height * 2.0 - 2.0 * $outline_margin - $tile_row_width) / 2.0}]
+if {$band_end < $end_minimum} {
+    set channel_height [expr {$channel_height + ceil($end_minimum - $band_end)}]
+    set band_height [expr {2.0 * $sram_height + $channel_height}]
+    set outline_height [expr {2.0 * $outline_margin + 2.0 * $tile_height + 2.0 * $pin_gap + $band_height}]
+}
+
+# Round the core height up to an even number of rows.
+set row_pair 0.54
+set core_height [expr {ceil(($outline_height - 2.0 * $outline_margin) / $row_pair - 1e-6) * $row_pair}]
+set outline_height [expr {$core_height + 2.0 * $outline_margin}]
+set outline_width [expr {2.0 * $outline_height}]
+set band_end [expr {($outline_width - 2.0 * $outline_margin - $tile_row_width) / 2.0}]
+set floorplan_die [list $outline_width $outline_height]
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set north_pin_layer M7
+set south_pin_layer M7
+set side_pin_layer M6
+set layer_adjustment 0.25
+
+# power grid
+set grid_pin_layer M9
+
+# placement
+set place_density 0.60
+set place_padding 0
+set place_repair_setup 1

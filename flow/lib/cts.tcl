@@ -1,0 +1,44 @@
+# Clock tree
+
+source flow/lib/common.tcl
+open_stage 4_place
+source flow/$level/clock.tcl
+
+# Estimate clock wires on the tree's own layer, since the kit's default
+# resistance is near three times that of M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# build the tree
+step "building the clock tree"
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$clock_options
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+
+# Read the constraints again with the tree built and its wires estimated,
+# so that the port delays count from the registers' mean clock arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage_timing 5_cts_tree
+
+# repair setup, then hold at every corner
+step "repairing setup"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+step "repairing hold"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+# report
+report_stage_timing 5_cts
+report_worst_paths 5_cts 20
+report_cell_mix 5_cts
+report_clock_skew -setup -digits 1 > $build/reports/5_cts_clock.txt
+report_clock_latency -digits 1 >> $build/reports/5_cts_clock.txt
+save_stage 5_cts

@@ -1,0 +1,58 @@
+Runs
+====
+
+Timing is at the slow corner (setup) and the fast corner (hold), with ideal
+clocks before the clock tree. Area is the cell area of the database, taps
+included, and the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Area
+   * - :doc:`tile_synth_booth`
+     - gas_tile synthesis
+     - -13.1 (-171.2 before)
+     - -73.5
+     - -15.2
+     - not routed
+     - not routed
+     - 4,775 µm² of cells
+   * - :doc:`tile_place_first`
+     - gas_tile placement
+     - -8.8
+     - -218
+     - -5.2
+     - not routed
+     - not routed
+     - 4,951 µm², 131.76 x 65.88 µm
+   * - :doc:`tile_place_reset_path`
+     - gas_tile placement
+     - -5.4
+     - -66.8
+     - -5.2
+     - not routed
+     - not routed
+     - 4,119 µm², 123.12 x 61.56 µm
+   * - :doc:`tile_cts_first`
+     - gas_tile placement
+     - +1.5
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 4,122 µm², 123.12 x 61.56 µm
+   * - :doc:`tile_cts_first`
+     - gas_tile clock tree
+     - -144.3
+     - -29,290
+     - +10.1
+     - not routed
+     - not routed
+     - 4,590 µm², 123.12 x 61.56 µm
