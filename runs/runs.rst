@@ -56,3 +56,19 @@ included, and the die.
      - not routed
      - not routed
      - 4,590 µm², 123.12 x 61.56 µm
+   * - :doc:`tile_place_registered_reset`
+     - gas_tile placement
+     - +25.7
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 28,070 cells, 123.12 x 61.56 µm
+   * - :doc:`tile_return_depth`
+     - gas_tile synthesis, depths 4 to 16
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 23,113 to 39,080 cells
