@@ -566,6 +566,12 @@ at each end of the band for the pass-through stages:
 4 x 112 + 3 x 12 + 2 x 16 = 516 µm wide and 2 x 50 + 2 x 4 + 150 = 258 µm
 high. The tile of 112 x 50 µm (5,600 µm²) starts at 58.0%.
 
+The first synthesis of the tile gave 28,559 cells in 4,113 µm², 19% over the
+estimate (run record "Return-buffer depth"). At 58% that needs a larger die,
+and the placed tile is 123.12 x 61.56 µm at 57.2% (run record "gas_tile
+placement: the reset path"). The top's outline grows with it, and the top's
+floorplan run replaces the figures above.
+
 Crossbar channel
 ~~~~~~~~~~~~~~~~
 
@@ -772,6 +778,10 @@ testbench's workload run measures the real figure and prints it as
      - 10.2
    * - 16
      - 11.3
+
+The workload run measured 9.007 edges per cycle at D = 8 and 8.703 at
+D = 7, well below the estimate, so D stays at 8, the smallest depth that
+meets the requirement (run record "Return-buffer depth").
 
 With 8-entry row queues the estimate fell to 7.3 at D = 8, because the queue
 must absorb a row burst of four entries a cycle. The row queue therefore has
