@@ -11,21 +11,23 @@ flow_build = build/$(LEVEL)
 flow_json = $(firstword $(wildcard designs/$(LEVEL).json) design.json)
 flow_rtl = $(shell $(FLOW_PYTHON) -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(flow_json))
 flow_setup = flow/lib/kit.tcl flow/lib/common.tcl flow/$(LEVEL)/setup.tcl
-flow_sdc = $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
+flow_sdc = $(filter-out %/views.sdc,$(sort $(wildcard constraints/$(LEVEL)/*.sdc)))
 flow_env = LEVEL=$(LEVEL) FLOW_BUILD=$(flow_build) FLOW_THREADS=$(FLOW_THREADS)
 
 # Each stage reruns when the hash of its inputs, tools and thread count
 # differs from the one stamped at its last good run. Dates are not used.
-flow_stamp = FLOW_STAMP_SETTINGS="$(LEVEL) $(FLOW_THREADS) $$($(OPENROAD) -version) $$($(YOSYS) -V)" \
-	flow/lib/stamp.sh $(flow_build)/stamps/$(1) $(flow_build)/$(1).odb
+# The RTL's file names count, but not the rest of the design's JSON, whose
+# bench settings don't reach the layout.
+flow_stamp = FLOW_STAMP_SETTINGS="$(LEVEL) $(FLOW_THREADS) $(flow_rtl) $$($(OPENROAD) -version) $$($(YOSYS) -V)" \
+	flow/lib/stamp.sh $(flow_build)/stamps/$(1) $(flow_build)/$(or $(2),$(1).odb)
 flow_openroad = $(flow_env) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 	-log $(flow_build)/logs/$(1).log flow/lib/$(2).tcl
 
-.PHONY: synth floorplan pdn place cts check-floorplan early picture flow-clean
+.PHONY: synth floorplan pdn place scan cts route finish views check-floorplan early picture picture-routed flow-clean
 
 synth:
 	@mkdir -p $(flow_build)/logs $(flow_build)/reports
-	@$(call flow_stamp,1_synth) $(flow_json) $(flow_rtl) $(flow_setup) $(flow_sdc) \
+	@$(call flow_stamp,1_synth) $(flow_rtl) $(flow_setup) $(flow_sdc) \
 		flow/lib/synth.tcl flow/lib/synth_db.tcl -- \
 		"$(flow_env) FLOW_RTL='$(flow_rtl)' $(YOSYS) -q -l $(flow_build)/logs/1_synth_yosys.log -c flow/lib/synth.tcl \
 		&& $(call flow_openroad,1_synth,synth_db)"
@@ -45,10 +47,46 @@ place: pdn
 		flow/lib/place.tcl -- \
 		"$(call flow_openroad,4_place,place)"
 
-cts: place
-	@$(call flow_stamp,5_cts) $(flow_build)/4_place.odb $(flow_setup) $(flow_sdc) \
-		flow/lib/cts.tcl flow/$(LEVEL)/clock.tcl -- \
+scan: place
+	@$(call flow_stamp,4_scan) $(flow_build)/4_place.odb $(flow_setup) $(flow_sdc) \
+		flow/lib/scan.tcl flow/$(LEVEL)/scan.tcl -- \
+		"$(call flow_openroad,4_scan,scan)"
+
+cts: scan
+	@$(call flow_stamp,5_cts) $(flow_build)/4_scan.odb $(flow_setup) $(flow_sdc) \
+		flow/lib/cts.tcl flow/lib/clock_report.tcl flow/$(LEVEL)/clock.tcl -- \
 		"$(call flow_openroad,5_cts,cts)"
+
+route: cts
+	@$(call flow_stamp,5_route) $(flow_build)/5_cts.odb $(flow_setup) $(flow_sdc) \
+		flow/lib/route.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl -- \
+		"$(call flow_openroad,5_route,route)"
+
+# Stream the GDS from the DEF with the kit's cell layouts. The KLayout
+# technology is made per run, since it finds its LEFs from the DEF's folder.
+flow_kit = $(FLOW_HOME)/platforms/asap7
+flow_kit_vt = R L SL
+flow_stream = $(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	--template $(flow_kit)/KLayout/asap7.lyt --output $(flow_build)/klayout.lyt \
+	--lef-files $(flow_kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(flow_kit_vt),$(flow_kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--reference-dir $(flow_build) \
+	&& klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(flow_build)/6_final.def \
+	-rd in_files='$(foreach vt,$(flow_kit_vt),$(flow_kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
+	-rd seal_file= -rd out_file=$(flow_build)/6_final.gds -rd tech_file=$(flow_build)/klayout.lyt \
+	-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(flow_build)/logs/6_stream.log 2>&1
+
+finish: route
+	@$(call flow_stamp,6_final) $(flow_build)/5_route.odb $(flow_setup) $(flow_sdc) \
+		flow/lib/finish.tcl flow/lib/clock_report.tcl -- \
+		"$(call flow_openroad,6_final,finish) && $(flow_stream) && test -s $(flow_build)/6_final.gds"
+
+# Write each corner's timing view in a session of its own.
+flow_view_corners = slow typical fast
+views: finish
+	@$(call flow_stamp,7_views,views/$(LEVEL)_fast.lib) $(flow_build)/6_final.odb $(flow_setup) constraints/$(LEVEL)/views.sdc \
+		flow/lib/views.tcl -- \
+		"$(foreach corner,$(flow_view_corners),$(flow_env) FLOW_VIEW_CORNER=$(corner) $(OPENROAD) -exit -no_init \
+		-threads $(FLOW_THREADS) -log $(flow_build)/logs/7_views_$(corner).log flow/lib/views.tcl &&) true"
 
 # floorplan, scan and settings check on the placed design
 FLOW_CHECK_ODB ?= $(flow_build)/4_place.odb
@@ -62,18 +100,22 @@ early: place
 
 # Render in a virtual display, since highlighting needs the GUI, and
 # reduce the colours so that the committed picture stays small.
-flow_picture = runs/pictures/$(LEVEL)_placed.png
+flow_picture = $(flow_env) FLOW_PICTURE_STAGE=$(1) xvfb-run -a $(OPENROAD) -no_init -no_settings -gui flow/lib/picture.tcl \
+	&& magick $(flow_build)/reports/$(1)_full.png -colors 32 \
+	-set comment "Generated by make $(2) from flow/lib/picture.tcl" PNG8:runs/pictures/$(LEVEL)_$(3).png
 picture: place
 	@mkdir -p runs/pictures
-	$(flow_env) xvfb-run -a $(OPENROAD) -no_init -no_settings -gui flow/lib/picture.tcl
-	magick $(flow_build)/reports/4_place_full.png -colors 32 \
-		-set comment "Generated by make picture from flow/lib/picture.tcl" PNG8:$(flow_picture)
+	$(call flow_picture,4_place,picture,placed)
+
+picture-routed: finish
+	@mkdir -p runs/pictures
+	$(call flow_picture,6_final,picture-routed,routed)
 
 flow-clean:
 	rm -rf $(flow_build)
 
 # level-named targets, such as gas_tile-place
-flow_targets = synth floorplan pdn place cts check-floorplan early picture
+flow_targets = synth floorplan pdn place scan cts route finish views check-floorplan early picture picture-routed
 define flow_level_targets
 .PHONY: $(foreach target,$(flow_targets),$(1)-$(target))
 $(foreach target,$(flow_targets),$(1)-$(target)):

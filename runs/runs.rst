@@ -72,3 +72,19 @@ included, and the die.
      - not routed
      - not routed
      - 23,113 to 39,080 cells
+   * - :doc:`tile_scan_chains`
+     - gas_tile scan
+     - +78.3
+     - 0
+     - -0.3
+     - not routed
+     - not routed
+     - 28,136 cells, 123.12 x 61.56 µm
+   * - :doc:`tile_cts_balanced`
+     - gas_tile clock tree
+     - -19.7
+     - -116.2
+     - +2.3
+     - not routed
+     - not routed
+     - 31,163 cells, 123.12 x 61.56 µm

@@ -5,7 +5,8 @@ design = "designs/gas_tile.json"
 
 [files]
 synth = "build/gas_tile/1_synth.v"
-odb = "build/gas_tile/4_place.odb"
+odb = "build/gas_tile/6_final.odb"
+gds = "build/gas_tile/6_final.gds"
 
 # the top's SRAMs, for the top's testbench that tests the tile
 [[macro]]

@@ -1,18 +1,28 @@
 # gas_tile clock tree
 
 # The tile's tree starts at the clk pin in the middle of the north edge and
-# is built of LVT buffers, the first Vt, on M5 and M6.
+# is built of LVT buffers, the first Vt.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_wire_layer M5
-set clock_cluster_size 20
-set clock_cluster_diameter 40
 
-# Balance the levels of buffers across the clock gates, so that registers
-# behind a gate see about the same latency as the others.
-set clock_options {-balance_levels}
+# clock wires estimated on M5, the middle clock layer
+set clock_wire_layer M5
+
+# Leave sink clustering to the tree builder. Clusters of 20 within 40 um
+# spread the registers over 70 ps, and the builder's own sizes put the port
+# registers within 26 ps of the mean arrival.
+set clock_options {-sink_clustering_enable}
 
 # Leave room for the 4 to 6 ps that hold loses when the tile is timed flat
-# in the top.
-set hold_margin 10
-set setup_margin 0
+# in the top, and for what routing costs setup. A hold margin of 10 ps
+# left the return_valid inputs 21 ps short of setup, because a delay cell
+# that adds 47 ps at FF adds about 140 ps at SS.
+set hold_margin 5
+set setup_margin 10
+
+# Free the RVT delay cells for hold repair, which the kit's dont-use list
+# bars with every *xp* cell. The ports' minimum delay of 0 from the mean
+# arrival and the scan chains need about 3,000 endpoints repaired, which
+# plain buffers cannot do within 20% of the cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40

@@ -1,8 +1,9 @@
 # Clock tree
 
 source flow/lib/common.tcl
-open_stage 4_place
+open_stage 4_scan
 source flow/$level/clock.tcl
+source flow/lib/clock_report.tcl
 
 # Estimate clock wires on the tree's own layer, since the kit's default
 # resistance is near three times that of M5.
@@ -11,8 +12,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # build the tree
 step "building the clock tree"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$clock_options
+    -repair_clock_nets {*}$clock_options
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 
@@ -23,12 +23,19 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_stage_timing 5_cts_tree
+report_clock_arrivals 5_cts_tree
 
 # repair setup, then hold at every corner
 step "repairing setup"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 step "repairing hold"
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Win back setup on the port paths that hold repair lengthened, by sizing
+# and Vt alone, so that no hold cell is taken out again.
+step "repairing setup after hold"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
 detailed_placement
 check_placement -verbose
 global_connect
@@ -39,6 +46,7 @@ estimate_parasitics -placement
 report_stage_timing 5_cts
 report_worst_paths 5_cts 20
 report_cell_mix 5_cts
+report_clock_arrivals 5_cts
 report_clock_skew -setup -digits 1 > $build/reports/5_cts_clock.txt
-report_clock_latency -digits 1 >> $build/reports/5_cts_clock.txt
+report_clock_skew -hold -digits 1 >> $build/reports/5_cts_clock.txt
 save_stage 5_cts

@@ -83,3 +83,10 @@ set kit_wire_rc $kit_dir/setRC.tcl
 
 # corner supplies and temperatures
 array set kit_voltage {slow 0.63 typical 0.70 fast 0.77}
+
+# extraction rules, one set for every corner
+set kit_extraction_rules $kit_dir/rcx_patterns.rules
+
+# Fill cells without decap, since decap placed after routing can break
+# spacing to the wires.
+set kit_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

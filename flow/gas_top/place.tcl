@@ -1,0 +1,91 @@
+# gas_top placement
+
+# This is the library's placement stage without routability-driven global
+# placement. Over the tiles and SRAMs only M7 or M5 to M7 remain, so the
+# placer's congestion estimate never reaches its target there. It then
+# inflates and spreads the channel logic, which cost 5.7 ns at global
+# placement and left the placed top 1 ns short. Global routing judges the
+# congestion instead.
+source flow/lib/common.tcl
+open_stage 3_pdn
+check_constraints 4_place
+
+# drop the synthesis buffers and buffer every port
+step "buffering ports"
+remove_buffers
+buffer_ports -inputs -outputs
+
+# A port buffer of the pass-through sits in that stage's fence, where the
+# legalizer cannot place a cell outside the fence's group. Add each port
+# buffer to the group of the register that it drives or is driven by.
+set joined 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set group [[$other getInst] getGroup]
+            if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+}
+step "added $joined port buffers to the fences of their registers"
+
+# place globally on timing
+step "global placement at density $place_density"
+global_placement -timing_driven -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding
+estimate_parasitics -placement
+report_stage_timing 4_global_place
+
+# repair slew, capacitance and fanout
+step "repairing electrical limits"
+repair_design
+estimate_parasitics -placement
+
+# repair setup on the placed netlist
+if {$place_repair_setup} {
+    step "repairing setup"
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+}
+
+# The legalizer places no cell outside a fence's group inside the fence, so
+# let every cell that placement and repair left in a fence join its group.
+set joined 0
+foreach region [[ord::get_db_block] getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+}
+step "added $joined placed cells to the fences that hold them"
+
+# legalize
+step "detailed placement"
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# connect the supplies of the new buffers
+global_connect
+check_supplies
+
+# report
+report_stage_timing 4_place
+report_worst_paths 4_place 20
+report_cell_mix 4_place
+save_stage 4_place

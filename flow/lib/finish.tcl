@@ -1,0 +1,42 @@
+# Fill and final views
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage 5_route
+source flow/lib/clock_report.tcl
+
+# Fill every free site with fill of each Vt, since a gap beside a cell
+# takes only fill of that cell's implant.
+step "placing fill"
+set fill_cells {}
+foreach cell $kit_fill_cells {
+    foreach vt $vt_list {
+        lappend fill_cells [regsub {_L$} $cell _$kit_vt_tag($vt)]
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# write the layout before extraction, which drops the router's patches
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_sdc -no_timestamp $build/6_final.sdc
+
+# extract, and time each corner from its own parasitics
+step "extracting parasitics"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_extraction_rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+report_stage_timing 6_final
+report_worst_paths 6_final 20
+report_cell_mix 6_final
+report_clock_arrivals 6_final
+report_clock_skew -setup -digits 1 > $build/reports/6_final_clock.txt
+report_clock_skew -hold -digits 1 >> $build/reports/6_final_clock.txt
+report_clock_latency -digits 1 >> $build/reports/6_final_clock.txt

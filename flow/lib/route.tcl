@@ -1,0 +1,41 @@
+# Global and detailed routing
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage 5_cts
+source flow/$level/clock.tcl
+source flow/$level/route.tcl
+set block [ord::get_db_block]
+
+# route globally, and stop on any overflow
+step "global routing on $signal_layers"
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $build/reports/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_grt_routed
+
+# Repair what the routed wires cost, keeping the hold margin of the tree.
+step "repairing timing on global routes"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_repaired.rpt
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_stage_timing 5_grt
+report_worst_paths 5_grt 20
+report_cell_mix 5_grt
+save_stage 5_grt
+
+# route in detail on the layers of the global routes
+step "detailed routing"
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build/reports/5_route_antennas.txt
+save_stage 5_route
