@@ -88,3 +88,19 @@ included, and the die.
      - not routed
      - not routed
      - 31,163 cells, 123.12 x 61.56 µm
+   * - :doc:`tile_route_first`
+     - gas_tile global route; detailed route unfinished
+     - -12.3
+     - -20.3
+     - -5.5
+     - 0
+     - 3,407 after two passes
+     - 31,235 cells, 123.12 x 61.56 µm
+   * - :doc:`top_place_first`
+     - gas_top global placement, detailed placement failed
+     - -125.6 to -6,012 before repair
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - 30,594 cells of its own, 537.84 x 268.92 µm

@@ -20,14 +20,15 @@ coloured). Nothing is routed yet, and the design is **not signed off**.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | WNS +25.7 ps, TNS 0 at placement, ideal clocks | runs/tile_place_registered_reset.rst |
-| Core clock, top | as the tile | not yet placed in a committed run | |
+| Core clock, top | as the tile | not met: global placement -125.6 ps before repair; detailed placement failed (DPL-0036) | runs/top_place_first.rst |
 | Sustained throughput | at least 9 edges per cycle | 9.007 edges per cycle (65,915 sources in 7,318 cycles) | signoff bench check, `+test=workload` |
 | Results against the model | bit-exact ranks, contributions and residual | 12 of 12 bench runs pass | signoff bench check |
 | Gather latency | at most 6 cycles | 4 cycles without contention | Murphi pipeline model (`make model`) |
 | Pass-through | exactly 2 cycles, through a core reset | passes | `+test=passthrough` |
 | Tile size | about 24,000 cells | 28,559 cells at synthesis (19% over), return depth 8 | runs/tile_return_depth.rst |
-| Top size | about 19,000 cells of its own | about 23,850 cells (26% over), from a scratch synthesis | not yet a committed run |
+| Top size | about 19,000 cells of its own | 30,594 cells at synthesis (61% over) | runs/top_place_first.rst |
 | Tile starting utilization | 58% | 57.2% (die 123.12 x 61.56 µm) | runs/tile_place_reset_path.rst |
+| Top outline | twice as wide as high | 537.84 x 268.92 µm, with a placeholder tile | runs/top_place_first.rst |
 | Hold at FF, Vt mix, IR drop, DRC, LVS | see the specification | not measured: no routed layout yet | |
 | Hand-off views (LEF, GDS, Liberty at SS and FF) | exit criterion 4 | none yet | |
 
