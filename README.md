@@ -20,6 +20,7 @@ coloured). Nothing is routed yet, and the design is **not signed off**.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | WNS +25.7 ps, TNS 0 at placement, ideal clocks | runs/tile_place_registered_reset.rst |
+| Core clock, tile after clock tree and global route | as above, hold at FF | setup WNS -12.3 ps (TNS -20.3), hold -5.5 ps, 0 overflow; detailed routing not finished | runs/tile_route_first.rst |
 | Core clock, top | as the tile | not met: global placement -125.6 ps before repair; detailed placement failed (DPL-0036) | runs/top_place_first.rst |
 | Sustained throughput | at least 9 edges per cycle | 9.007 edges per cycle (65,915 sources in 7,318 cycles) | signoff bench check, `+test=workload` |
 | Results against the model | bit-exact ranks, contributions and residual | 12 of 12 bench runs pass | signoff bench check |
