@@ -32,7 +32,7 @@ ci-tile:
 	$(MAKE) --no-print-directory gas_tile-check-floorplan
 	$(MAKE) --no-print-directory gas_tile-early
 
-# Top: the early sign-off on the synthesized netlist, with the tile's placeholder views
+# Top: the early sign-off on the synthesized netlist, with the tile's budget views
 ci-top:
 	$(MAKE) --no-print-directory gas_top-synth
-	signoff run signoff/gas_top.toml --early build/gas_top/1_synth.v -D tile_views=build/gas_top/placeholder --out build/signoff_early_gas_top
+	signoff run signoff/gas_top.toml --early build/gas_top/1_synth.v --out build/signoff_early_gas_top

@@ -104,3 +104,19 @@ included, and the die.
      - not routed
      - not routed
      - 30,594 cells of its own, 537.84 x 268.92 µm
+   * - :doc:`top_floorplan`
+     - gas_top placement, estimated tile outline
+     - -11.8
+     - -164.6
+     - -11.3
+     - 140,318 after 3 of 50 congestion iterations
+     - not routed
+     - 42,977 cells, 537.84 x 268.92 µm
+   * - :doc:`top_place`
+     - gas_top placement, tile's abstract
+     - -13.8
+     - -51.1
+     - -7.2
+     - 124,191 after 3 of 50 congestion iterations
+     - not routed
+     - 43,564 cells, 583.20 x 291.60 µm

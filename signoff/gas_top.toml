@@ -1,10 +1,12 @@
 include = "signoff/gas_top.limits.toml"
 design = "design.json"
 
-# The tile's abstract and timing views come from its own build. Until they
-# exist, run with -D tile_views=build/gas_top/placeholder.
+# The tile's views: until the tile releases its own (build/gas_tile/views),
+# the top's flow writes an abstract of the tile's placed database and budget
+# Liberty views here. Run with -D tile_views=build/gas_tile/views once they
+# exist, and make that the default then.
 [vars]
-tile_views = "build/gas_tile/views"
+tile_views = "build/gas_top/tile_views"
 
 [files]
 synth = "build/gas_top/1_synth.v"

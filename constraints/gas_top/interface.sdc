@@ -52,4 +52,13 @@ if {$::scan_cycles > 1} {
     set_multicycle_path -setup $::scan_cycles -to [get_ports scan_out*]
     # Scan outputs: hold stays at the launch edge.
     set_multicycle_path -hold [expr {$::scan_cycles - 1}] -to [get_ports scan_out*]
+
+    # The chain links between tiles run up to 500 um (tile 3 to tile 4).
+    # With scan_en low the first register of a tile's chain ignores its
+    # scan input, and in shift the link has the 10 ns cycle.
+    set tile_scan_inputs [get_pins */scan_in*]
+    # Chain links between tiles: one shift cycle for setup.
+    set_multicycle_path -setup $::scan_cycles -to $tile_scan_inputs
+    # Chain links between tiles: hold stays at the launch edge.
+    set_multicycle_path -hold [expr {$::scan_cycles - 1}] -to $tile_scan_inputs
 }

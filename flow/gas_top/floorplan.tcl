@@ -35,7 +35,7 @@ proc tile_column_x {column} {
     return [expr {$::core_x0 + $::band_end + $column * ($::tile_width + $::tile_channel)}]
 }
 
-# Return the macros of one master, each with the numbers in its name.
+# Return the macros of one master.
 proc macros_of {master} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -54,6 +54,16 @@ proc place_at {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# Set each tile with its origin on the LCM of the M5 pitch and the site
+# width (0.432 um), which keeps its M5 pins on track in either orientation.
+proc place_tile {inst x y orientation} {
+    set grid 0.432
+    set x [expr {round($x / $grid) * $grid}]
+    $inst setOrient $orientation
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus FIRM
+}
+
 # place the tiles
 # North tiles are mirrored about the x axis, so that their pin edge faces
 # the band and their pins keep the west-to-east order.
@@ -64,9 +74,9 @@ foreach inst $tiles {
     }
     set column [expr {$tile % 4}]
     if {$tile < 4} {
-        place_at $inst [tile_column_x $column] $north_tile_y MX
+        place_tile $inst [tile_column_x $column] $north_tile_y MX
     } else {
-        place_at $inst [tile_column_x $column] $south_tile_y R0
+        place_tile $inst [tile_column_x $column] $south_tile_y R0
     }
 }
 step "placed [llength $tiles] tiles"
@@ -259,21 +269,32 @@ foreach {side x0 x1 stages} [list \
     step "pass-through $side: [llength $stages] cells"
 }
 
-# Remove the standard-cell rows beside the tiles, so that the channels
-# between the tiles stay plain and every port crosses a tile row on M7 into
-# the band. Rows are removed rather than blocked, because the placer counts
-# a blockage against every fence.
-set band_rows_y0 [um [expr {$south_tile_y + $tile_height}]]
-set band_rows_y1 [um $north_tile_y]
-set removed 0
+# Keep the rows beside the tile rows only at both ends of the die, so that
+# the channels between the tiles stay plain and every port crosses a tile
+# row on M7 into the band. The end rows stay, because the legalizer's checks
+# need a row at every height of the core.
+set keep_west [um [expr {[tile_column_x 0] - 2.0}]]
+set keep_east [um [expr {[tile_column_x 3] + $tile_width + 2.0}]]
+set tile_rows_y0 [um [expr {$south_tile_y + $tile_height}]]
+set tile_rows_y1 [um $north_tile_y]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set replaced 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $band_rows_y0 || [$box yMax] > $band_rows_y1} {
-        odb::dbRow_destroy $row
-        incr removed
-    }
+    if {[$box yMin] >= $tile_rows_y0 && [$box yMax] <= $tile_rows_y1} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set east_x [expr {$x + int(ceil(double($keep_east - $x) / $site_width)) * $site_width}]
+    set west_sites [expr {($keep_west - $x) / $site_width}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+    incr replaced
 }
-step "removed $removed rows beside the tiles"
+step "kept only the end rows at $replaced heights beside the tiles"
 
 # Place the pins. Each group goes on its edge in bus order, on every
 # pitch-th track of the edge's layer, centred on the given point.

@@ -1,11 +1,10 @@
 # gas_top placement
 
 # This is the library's placement stage without routability-driven global
-# placement. Over the tiles and SRAMs only M7 or M5 to M7 remain, so the
-# placer's congestion estimate never reaches its target there. It then
-# inflates and spreads the channel logic, which cost 5.7 ns at global
-# placement and left the placed top 1 ns short. Global routing judges the
-# congestion instead.
+# placement. Over the tiles only M7 is free and over the SRAMs only M5 to
+# M7, so the placer's congestion estimate never met its target there. It
+# inflated and spread the channel logic instead, and left the top about
+# 1 ns short after repair.
 source flow/lib/common.tcl
 open_stage 3_pdn
 check_constraints 4_place

@@ -10,21 +10,34 @@ set timing_corner slow
 set hold_corner fast
 
 # tile views
-# Take the tile's abstract and timing views from its own build once they
-# exist; until then a placeholder of the tile's estimated outline stands in.
+# Take the tile's released views once they exist. Until then the top reads
+# budget views of the tile's ports (the tile keeps 30% of the period) and
+# the abstract of the tile's placed database, or of its estimated outline
+# before the tile is placed.
 set tile_views build/gas_tile/views
-set tile_lef $tile_views/gas_tile.lef
-set tile_libs [dict create slow $tile_views/gas_tile_slow.lib fast $tile_views/gas_tile_fast.lib]
-if {![file exists $tile_lef]} {
-    set placeholder $::env(FLOW_BUILD)/placeholder
-    set tile_lef $placeholder/gas_tile.lef
-    set tile_libs [dict create slow $placeholder/gas_tile_slow.lib fast $placeholder/gas_tile_fast.lib]
-    if {![file exists $tile_lef]} {
+if {![file exists $tile_views/gas_tile.lef]} {
+    set tile_views $::env(FLOW_BUILD)/tile_views
+    if {![file exists $tile_views/gas_tile_slow.lib]} {
+        set ::env(TILE_VIEWS) $tile_views
         set ::env(TILE_WIDTH) 111.996
         set ::env(TILE_HEIGHT) 50.220
         exec yosys -q -c flow/gas_top/tile_placeholder.tcl >@ stdout 2>@ stderr
     }
+    # Write the abstract again whenever the tile's database changes.
+    set tile_database build/gas_tile/4_place.odb
+    set marker $tile_views/gas_tile.lef.source
+    if {[file exists $tile_database]} {
+        set source "$tile_database [file mtime $tile_database]"
+        if {![file exists $marker] || [string trim [exec cat $marker]] ne $source} {
+            set ::env(TILE_DATABASE) $tile_database
+            set ::env(TILE_ABSTRACT) $tile_views/gas_tile.lef
+            exec openroad -exit -no_init flow/gas_top/tile_abstract.tcl >@ stdout 2>@ stderr
+            exec echo $source > $marker
+        }
+    }
 }
+set tile_lef $tile_views/gas_tile.lef
+set tile_libs [dict create slow $tile_views/gas_tile_slow.lib fast $tile_views/gas_tile_fast.lib]
 
 # SRAM views
 set sram_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
@@ -170,3 +183,13 @@ set grid_pin_layer M9
 set place_density 0.60
 set place_padding 0
 set place_repair_setup 1
+
+# picture, register groups by unit
+set picture_groups {
+    {u_bank* bank_read_data* bank_return_valid*}
+    {u_pass_through.* forward_out* credit_out*}
+    {u_edge_slice.* beat_data* u_feeder.* feed_*}
+    {u_load_unload.* u_vertex_out_slice.* vertex_out_* load_*}
+    {u_sequencer.* u_residual_sum.* u_conflict_counter.* u_ring_* residual* conflicts* cycles* command_* control_*}
+}
+

@@ -5,8 +5,7 @@
 # the tile keeps 30% of the period between each pin and its register.
 yosys -import
 
-set build $::env(FLOW_BUILD)
-set target $build/placeholder
+set target $::env(TILE_VIEWS)
 file mkdir $target
 set width $::env(TILE_WIDTH)
 set height $::env(TILE_HEIGHT)
