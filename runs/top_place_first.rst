@@ -44,5 +44,6 @@ are too full once repair adds cells to the fences. The next run must widen
 the fences or keep repair buffers out of them, and must use the tile's real
 abstract, which is 123.12 x 61.56 µm, not the placeholder.
 
-The top's placed slow-corner WNS is therefore not measured, and the target
-of about -47 ps is not shown.
+These attempts are superseded by :doc:`top_place`, which traced the
+legalization failure to cells left inside a fence but outside its group, not
+to full columns, and placed the top on the tile's real outline.

@@ -10,10 +10,12 @@ source contributions through a 16x16 crossbar, sum them per destination and
 apply damping and teleport. The top level, `gas_top`, holds the tiles, the
 SRAMs, the bank units, the streams, the pass-through and the register ring.
 
-![gas_tile after placement](runs/pictures/gas_tile_placed.png)
+![gas_top after placement](runs/pictures/gas_top_placed.png)
 
-The picture is the tile after placement (run `tile_place_reset_path`, units
-coloured). Nothing is routed yet, and the design is **not signed off**.
+The picture is the top after placement (run `top_place`): tiles in grey, SRAM
+pairs in blue with their bank-unit columns in orange, the pass-through stages
+in green at the die ends. Nothing is routed yet, and the design is **not
+signed off**.
 
 ## Targets and results
 
@@ -21,15 +23,15 @@ coloured). Nothing is routed yet, and the design is **not signed off**.
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | WNS +25.7 ps, TNS 0 at placement, ideal clocks | runs/tile_place_registered_reset.rst |
 | Core clock, tile after clock tree and global route | as above, hold at FF | setup WNS -12.3 ps (TNS -20.3), hold -5.5 ps, 0 overflow; detailed routing not finished | runs/tile_route_first.rst |
-| Core clock, top | as the tile | not met: global placement -125.6 ps before repair; detailed placement failed (DPL-0036) | runs/top_place_first.rst |
+| Core clock, top | as the tile | WNS -13.8 ps, TNS -51.1 ps at placement, ideal clocks; placed by flow/gas_top/place.tcl run by hand, since `make gas_top-place` still fails | runs/top_place.rst |
 | Sustained throughput | at least 9 edges per cycle | 9.007 edges per cycle (65,915 sources in 7,318 cycles) | signoff bench check, `+test=workload` |
 | Results against the model | bit-exact ranks, contributions and residual | 12 of 12 bench runs pass | signoff bench check |
 | Gather latency | at most 6 cycles | 4 cycles without contention | Murphi pipeline model (`make model`) |
 | Pass-through | exactly 2 cycles, through a core reset | passes | `+test=passthrough` |
 | Tile size | about 24,000 cells | 28,559 cells at synthesis (19% over), return depth 8 | runs/tile_return_depth.rst |
-| Top size | about 19,000 cells of its own | 30,594 cells at synthesis (61% over) | runs/top_place_first.rst |
+| Top size | about 19,000 cells of its own | 28,761 cells at synthesis without buffers and ties (51% over) | runs/top_place.rst |
 | Tile starting utilization | 58% | 57.2% (die 123.12 x 61.56 µm) | runs/tile_place_reset_path.rst |
-| Top outline | twice as wide as high | 537.84 x 268.92 µm, with a placeholder tile | runs/top_place_first.rst |
+| Top outline | twice as wide as high | 583.2 x 291.6 µm on the tile's placed outline | runs/top_floorplan.rst |
 | Hold at FF, Vt mix, IR drop, DRC, LVS | see the specification | not measured: no routed layout yet | |
 | Hand-off views (LEF, GDS, Liberty at SS and FF) | exit criterion 4 | none yet | |
 
