@@ -40,21 +40,57 @@ ci-top: ci-tile
 		--out build/signoff_early_gas_top
 
 # Sign-off: both levels from the RTL to GDS at a fixed thread count, so that
-# every run repeats exactly, then the sign-off command on each level. Every
-# step runs even when an earlier one fails, and the target fails if any did.
+# every run repeats exactly, then the sign-off command on each level. The
+# top's synthesis, placement and scan need only the tile's placed outline,
+# and the tile's sign-off run only the tile's layout, so each runs beside
+# the other level's stages. The top's run follows the tile's, whose verdict
+# it reads. Every step runs even when an earlier one fails:
+# each leaves its exit status in build/signoff/steps, and the target fails
+# if any step did.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS = signoff-tile signoff-top
+SIGNOFF_JOBS ?= 3
+signoff_steps = build/signoff/steps
+signoff_flow = $(MAKE) --no-print-directory -j 1 THREADS=$(SIGNOFF_THREADS)
+signoff_step = @mkdir -p $(signoff_steps); echo "signoff: $(1) started $$(date -u +%T)"; \
+	start=$$(date +%s); status=0; $(2) || status=$$?; \
+	echo $$status > $(signoff_steps)/$(1); \
+	echo "signoff: $(1) ended with status $$status after $$(( $$(date +%s) - start )) s"
 
-.PHONY: signoff signoff-tile signoff-top signoff-scripts
+.PHONY: signoff signoff-tile signoff-top signoff-scripts signoff-steps signoff-tile-place signoff-tile-layout \
+	signoff-tile-run signoff-top-place signoff-top-layout signoff-top-run signoff-scripts-layout signoff-scripts-timing
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS) signoff-scripts; do \
-		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@rm -rf $(signoff_steps)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps; \
+	echo "signoff: all steps ended after $$(( $$(date +%s) - start )) s"; \
+	failed=$$(for step in $(signoff_steps)/*; do [ "$$(cat $$step)" = 0 ] || basename $$step; done); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
 	echo "signoff: every step passed"
 
+signoff-steps: signoff-tile-run signoff-top-run signoff-scripts-layout signoff-scripts-timing
+
+signoff-tile-place:
+	$(call signoff_step,tile-place,$(signoff_flow) gas_tile-place)
+signoff-tile-layout: signoff-tile-place
+	$(call signoff_step,tile-layout,$(signoff_flow) gas_tile-views gas_tile-picture-routed)
+signoff-tile-run: signoff-tile-layout
+	$(call signoff_step,tile-run,signoff run signoff/gas_tile.toml)
+signoff-top-place: signoff-tile-place
+	$(call signoff_step,top-place,$(signoff_flow) gas_top-scan)
+signoff-top-layout: signoff-tile-layout signoff-top-place
+	$(call signoff_step,top-layout,$(signoff_flow) gas_top-finish gas_top-picture-routed)
+signoff-top-run: signoff-top-layout signoff-tile-run
+	$(call signoff_step,top-run,signoff run signoff/gas_top.toml)
+
+# Own scripts for what the sign-off command does not measure: those on the
+# final databases and netlists beside the top's sign-off run, then those
+# that read the sign-off runs' parasitics.
+signoff-scripts-layout: signoff-tile-layout signoff-top-layout
+	$(call signoff_step,scripts-layout,$(signoff_flow) -k four-state scan-netlist-gas_tile scan-netlist-gas_top \
+		scan-shift-gas_tile scan-shift-gas_top vt-mix floorplan-figures)
+signoff-scripts-timing: signoff-tile-run signoff-top-run
+	$(call signoff_step,scripts-timing,$(signoff_flow) -k clock-figures flat-timing)
+
+# One level at a time, as the steps above run them
 signoff-tile:
 	$(MAKE) --no-print-directory gas_tile-views gas_tile-picture-routed THREADS=$(SIGNOFF_THREADS)
 	signoff run signoff/gas_tile.toml

@@ -47,13 +47,20 @@ floorplan-figures: $(REPORT_LEVELS:%=%-floorplan-figures)
 $(REPORT_LEVELS:%=%-floorplan-figures): %-floorplan-figures:
 	$(call report_floorplan,$*,$(FLOORPLAN_ODB))
 
-# Clock figures in each mode and corner, one session each. Give the
-# sign-off run's parasitics as CLOCK_SPEF, or CLOCK_SPEF_slow and
-# CLOCK_SPEF_fast; without them the wires are estimated.
+# Clock figures in each mode and corner, one session each, on the
+# parasitics that the level's sign-off run extracted at the corner (SS and
+# FF). Others may be given as CLOCK_SPEF, or by corner as CLOCK_SPEF_slow;
+# with CLOCK_WIRES=estimated the wires are estimated.
 CLOCK_ODB ?= $(REPORT_BUILD)/$*/6_final.odb
 CLOCK_SPEF ?=
+CLOCK_WIRES ?= extracted
+clock_signoff_corner_slow = SS
+clock_signoff_corner_fast = FF
+clock_spef = $(if $(filter estimated,$(CLOCK_WIRES)),,$(or $(CLOCK_SPEF_$(2)),$(CLOCK_SPEF),\
+	$(REPORT_BUILD)/signoff/$(1)/parasitics/$(clock_signoff_corner_$(2)).spef))
 report_clock = $(call report_env,$(1),$(5)) CLOCK_ODB=$(2) CLOCK_MODE=$(3) CLOCK_CORNER=$(4) \
-	CLOCK_SPEF=$(or $(CLOCK_SPEF_$(4)),$(CLOCK_SPEF)) $(report_openroad) flow/report/clock_figures.tcl
+	CLOCK_SPEF=$(if $(6),$(filter-out none,$(6)),$(call clock_spef,$(1),$(4))) \
+	$(report_openroad) flow/report/clock_figures.tcl
 
 clock-figures: $(REPORT_LEVELS:%=%-clock-figures)
 $(REPORT_LEVELS:%=%-clock-figures): %-clock-figures:
@@ -128,7 +135,7 @@ report-selftest:
 	@$(call selftest_expect,vt_mix,$(call report_vt_mix,gas_tile,$(selftest_build)/slvt.odb,$(selftest_build)),FAIL SLVT)
 	@$(call selftest_bad,tile,$(SELFTEST_TOP_ODB)) > $(selftest_build)/tile_input.log 2>&1
 	@$(call selftest_expect,floorplan,$(call report_floorplan,gas_top,$(selftest_build)/tile.odb,$(selftest_build)),tile_channel_north_max_um.*FAIL)
-	@$(call selftest_expect,clock,$(call report_clock,gas_tile,$(SELFTEST_UNBUILT_ODB),func,slow,$(selftest_build)),no clock tree)
+	@$(call selftest_expect,clock,$(call report_clock,gas_tile,$(SELFTEST_UNBUILT_ODB),func,slow,$(selftest_build),none),no clock tree)
 	@$(call selftest_expect,flat_timing,$(call report_flat,func,slow,$(SELFTEST_TOP_NETLIST),$(SELFTEST_TOP_NETLIST),FLAT_TOP_SPEF= FLAT_TILE_SPEF=,$(selftest_build)),defined by a netlist)
 	@$(call selftest_bad,chain,$(SELFTEST_TILE_ODB)) > $(selftest_build)/chain_input.log 2>&1
 	@$(call selftest_expect,check_floorplan,LEVEL=gas_tile FLOW_BUILD=$(REPORT_BUILD)/gas_tile FLOW_THREADS=$(REPORT_THREADS) \
