@@ -33,6 +33,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # Tiles: stacked vias from the M9 straps down to the tiles' M6 pins, which
-# run parallel to M8
+# run parallel to M8. The stack takes V8's wider cut pitch at every level,
+# since at 0.078 um its V8 cuts broke the deck's V8 spacing.
 define_pdn_grid -name tile -macro -cells gas_tile -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch {0.114 0.114}
