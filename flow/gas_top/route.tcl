@@ -31,3 +31,30 @@ set eco_method vt
 # without finishing a round (the record of the top's first full pass). The
 # ECO repairs on extracted parasitics instead.
 set route_repair_global 0
+
+# Close each tile's area on M2 to M6 to the global router, from 0.6 um inside
+# its inner edge, where its pins stand, out to the die's edge. In the first
+# full pass the router's guides ran along the tiles' edges inside their
+# obstruction, which left 668 of the 894 violations after detailed routing,
+# and the north ports took M2 and M3 instead of M7.
+set tile_pin_depth 0.6
+set die [[ord::get_db_block] getDieArea]
+set die_low [ord::dbu_to_microns [$die yMin]]
+set die_high [ord::dbu_to_microns [$die yMax]]
+set die_middle [expr {($die_low + $die_high) / 2.0}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "gas_tile"} continue
+    set box [$inst getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set top [ord::dbu_to_microns [$box yMax]]
+    if {($bottom + $top) / 2.0 > $die_middle} {
+        set region [list $left [expr {$bottom + $tile_pin_depth}] $right $die_high]
+    } else {
+        set region [list $left $die_low $right [expr {$top - $tile_pin_depth}]]
+    }
+    foreach layer {M2 M3 M4 M5 M6} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+}
