@@ -77,9 +77,9 @@ Other targets:
 | `make model` | runs the Murphi models of the gather protocol in `formal/` (outside CI; needs the Debian package `rumur`) |
 | `make gas_tile-place`, `make gas_top-place` | synthesis, floorplan, power grid and placement of one level, each stage saved in `build/LEVEL/` |
 | `make gas_tile-route`, `make gas_tile-views` | the tile's scan chains, clock tree, routing, ECO, GDS and views; `gas_top-` targets do the same for the top |
-| `make signoff` | both levels from the RTL to GDS at 8 threads, the sign-off command on each, and the own scripts below |
+| `make signoff` | both levels from the RTL to GDS at 8 threads, the sign-off command on each, and the own scripts below; the top's synthesis, placement and scan run beside the tile's routing, and each step's status lands in `build/signoff/steps` |
 | `make four-state`, `make scan-shift LEVEL=...` | the four-state reset check in Icarus, and the scan shift simulation of a stitched netlist |
-| `make reports` | Vt mix, floorplan, clock and flat timing figures (`flow/report/`) |
+| `make reports` | Vt mix, floorplan, clock and flat timing figures (`flow/report/`); the clock and flat timing figures read the sign-off runs' SS and FF parasitics |
 | `make selftest` | each own script on its bad inputs, where it must fail |
 
 Every flow stage reruns when the content of its inputs or the thread count
