@@ -177,7 +177,7 @@ proc clock_chain {pin name start_x start_y} {
         } else {
             [$buffer findITerm A] connect $net
         }
-        set net [odb::dbNet_create $block ${name}_$stage]
+        set net [odb::dbNet_create $block ${name}_${stage}_net]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
     }
@@ -215,7 +215,7 @@ proc add_pad {name} {
     $pad setLocation {*}$::chain_place($name)
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $tap
-    set net [odb::dbNet_create $block [$pad getName]]
+    set net [odb::dbNet_create $block [$pad getName]_net]
     $net setSigType CLOCK
     [$pad findITerm Y] connect $net
     $head connect $net
@@ -376,7 +376,7 @@ proc delay_root {skip} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $root
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach load $loads {
@@ -424,7 +424,7 @@ proc after_clock_tree {} {
     $macro_root setLocation $port_x $port_y
     $macro_root setPlacementStatus PLACED
     [$macro_root findITerm A] connect $root
-    set macro_net [odb::dbNet_create $block clock_macro_root]
+    set macro_net [odb::dbNet_create $block clock_macro_root_net]
     $macro_net setSigType CLOCK
     [$macro_root findITerm Y] connect $macro_net
     set ::clock_pad_count 0
@@ -577,7 +577,7 @@ proc delay_leaf {net loads} {
     lassign [[$driver getInst] getLocation] x y
     set name clock_delay_[incr ::clock_delay_count]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach load $loads {
         $load disconnect
