@@ -106,9 +106,11 @@ signoff-scripts:
 		scan-netlist-gas_tile scan-netlist-gas_top scan-shift-gas_tile scan-shift-gas_top reports
 
 .PHONY: scan-netlist-gas_tile scan-netlist-gas_top scan-shift-gas_tile scan-shift-gas_top selftest
-scan-netlist-%:
+# Static pattern rules, since make looks for no implicit rule for a phony
+# target and would pass these by as done.
+scan-netlist-gas_tile scan-netlist-gas_top: scan-netlist-%:
 	$(MAKE) --no-print-directory scan-netlist LEVEL=$*
-scan-shift-%:
+scan-shift-gas_tile scan-shift-gas_top: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
 
 # Each own script fails on its bad inputs.
