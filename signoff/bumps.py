@@ -12,7 +12,7 @@ ROWS = 5
 FIRST_ROW = 29.16
 FIRST_VDD = 9.68
 FIRST_VSS = 28.08
-BUMPS_PER_ROW = 14
+DIE_WIDTH = 583.2
 PAD = 16.0
 POINT_PITCH = 2.0
 
@@ -20,9 +20,10 @@ POINT_PITCH = 2.0
 def sources(first_x):
     points = []
     half = int(PAD / 2 / POINT_PITCH)
+    bumps = int((DIE_WIDTH - first_x) / BUMP_PITCH) + 1
     for row in range(ROWS):
         y = FIRST_ROW + row * ROW_PITCH
-        for bump in range(BUMPS_PER_ROW):
+        for bump in range(bumps):
             x = first_x + bump * BUMP_PITCH
             for step in range(-half, half + 1):
                 points.append(f'["M9", {x:.2f}, {y + step * POINT_PITCH:.2f}]')
