@@ -41,12 +41,12 @@ ci-top: ci-tile
 
 # Sign-off: both levels from the RTL to GDS at a fixed thread count, so that
 # every run repeats exactly, then the sign-off command on each level. The
-# top's synthesis, placement and scan need only the tile's placed outline,
-# and the tile's sign-off run only the tile's layout, so each runs beside
-# the other level's stages. The top's run follows the tile's, whose verdict
-# it reads. Every step runs even when an earlier one fails:
-# each leaves its exit status in build/signoff/steps, and the target fails
-# if any step did.
+# tile's sign-off run needs only the tile's layout, so it runs beside the
+# top's layout. The top starts after the tile's views, since it takes the
+# tile's released abstract from synthesis on, and its run follows the
+# tile's, whose verdict it reads. Every step runs even when an earlier one
+# fails: each leaves its exit status in build/signoff/steps, and the target
+# fails if any step did.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_JOBS ?= 3
 signoff_steps = build/signoff/steps
@@ -74,9 +74,9 @@ signoff-tile-layout: signoff-tile-place
 	$(call signoff_step,tile-layout,$(signoff_flow) gas_tile-views gas_tile-picture-routed)
 signoff-tile-run: signoff-tile-layout
 	$(call signoff_step,tile-run,signoff run signoff/gas_tile.toml)
-signoff-top-place: signoff-tile-place
+signoff-top-place: signoff-tile-layout
 	$(call signoff_step,top-place,$(signoff_flow) gas_top-scan)
-signoff-top-layout: signoff-tile-layout signoff-top-place
+signoff-top-layout: signoff-top-place
 	$(call signoff_step,top-layout,$(signoff_flow) gas_top-finish gas_top-picture-routed)
 signoff-top-run: signoff-top-layout signoff-tile-run
 	$(call signoff_step,top-run,signoff run signoff/gas_top.toml)

@@ -10,9 +10,11 @@ OPENROAD ?= openroad
 flow_build = build/$(LEVEL)
 flow_json = $(firstword $(wildcard designs/$(LEVEL).json) design.json)
 flow_rtl = $(shell $(FLOW_PYTHON) -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(flow_json))
-# The top's outline and pins follow the tile's placed database, and its
-# timing from the clock tree on follows the tile's released views.
-flow_tile_outline_gas_top = $(wildcard build/gas_tile/4_place.odb)
+# The top's outline and pins follow the tile's placed database, or its
+# released abstract once that exists, and its timing from the clock tree on
+# follows the tile's released views. The abstract counts, so that a top
+# begun on the placed database's abstract is built again on the released one.
+flow_tile_outline_gas_top = $(wildcard build/gas_tile/4_place.odb build/gas_tile/views/gas_tile.lef)
 flow_tile_timing_gas_top = $(wildcard build/gas_tile/views/gas_tile_*.lib build/gas_tile/reports/6_final_clock_arrivals.txt)
 flow_setup = flow/lib/kit.tcl flow/lib/common.tcl flow/$(LEVEL)/setup.tcl $(flow_tile_outline_$(LEVEL))
 flow_sdc = $(filter-out %/views.sdc,$(sort $(wildcard constraints/$(LEVEL)/*.sdc)))
