@@ -44,11 +44,12 @@ proc stitch_chains {flops} {
     step "[llength $core] core-clock and [llength $ring] ring-clock flops"
 
     # A synchronizer's first stage never takes the last place of the ring
-    # segment, so that the lockup latch sits after a plain register.
+    # segment, so that the lockup latch sits after a plain register. The
+    # database escapes the brackets in instance names.
     set first_stages {}
     set others {}
     foreach flop [lindex [band_order $ring 1 $::scan_column_width west] 0] {
-        if {[regexp {\.stages\[[0-9]+\]} [$flop getName]]} {
+        if {[regexp {\.stages\\?\[[0-9]+\\?\]} [$flop getName]]} {
             lappend first_stages $flop
         } else {
             lappend others $flop
