@@ -208,3 +208,11 @@ included, and the die.
      - 978 after 20 iterations
      - 894 (router)
      - 54,244 cells, 583.20 x 291.60 µm
+   * - :doc:`make_signoff_clean`
+     - both levels by make signoff from a clean checkout; tile SIGNOFF PASS, top SIGNOFF FAIL
+     - -585.3 (flow's extraction; sign-off -585.3 with the later func constraints)
+     - -166,212.5
+     - -134.3
+     - 617 after 20 iterations
+     - 731 (router)
+     - 54,820 cells, 583.20 x 291.60 µm

@@ -12,28 +12,29 @@ SRAMs, the bank units, the streams, the pass-through and the register ring.
 
 ![gas_top routed](runs/pictures/gas_top_routed.png)
 
-The picture is the routed top (run `top_detailed_route`, drawn by
-`flow/gas_top/picture.tcl`): tiles in grey, SRAM pairs in blue with their
-bank-unit columns in orange, the tiles' link buffers in two strips across
-the channel, the pass-through stages in green at the die ends, and in red
-the pins and the 894 violations that the detailed router left, over the north tiles
-where the north ports come down and over the SRAM rows.
+The picture is the routed top of the clean run of `make signoff` (run
+`make_signoff_clean`, drawn by `flow/gas_top/picture.tcl`): tiles in grey,
+SRAM pairs in blue with their bank-unit columns in orange, the tiles' link
+buffers in two strips across the channel, the pass-through stages in green
+at the die ends, and in red the pins and the 731 violations that the
+detailed router left, most of them in the north channel between tiles 1
+and 2 below the north ports' pins.
 
-The tile is routed to GDS, has its views and passes its whole sign-off run
-(SIGNOFF PASS, runs `tile_signoff` and, rebuilt from a clean checkout,
-`tile_clean_rebuild`). The top is routed in detail on its final RTL and
-has a GDS and a first whole sign-off run (run `top_detailed_route`,
-SIGNOFF FAIL), so it is not signed off: its router stopped with 894 DRC violations, it misses
-setup by hundreds of ps on its long wires and ports, and its sign-off run
-fails (see the table and `signoff/pending`). RTL freeze is declared, with
-the outline of 583.2 x 291.6 µm.
+`make signoff` has rebuilt both levels from a clean checkout to GDS and
+signed them off in 4 hours 22 minutes (run `make_signoff_clean`). The tile
+passes its whole sign-off run (SIGNOFF PASS, the same figures as runs
+`tile_signoff` and `tile_clean_rebuild`). The top is routed in detail and
+has a GDS, but it is not signed off: its router stops with 731 violations,
+it misses setup by 585 ps and hold by 142 ps on its long wires after
+routing, and its sign-off run fails (see the table and `signoff/pending`).
+RTL freeze is declared, with the outline of 583.2 x 291.6 µm.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty, hold at FF | sign-off: setup +2.7 ps, hold +0.9 ps after a Vt ECO (clean rebuild: +7.1 ps, +0.9 ps) | runs/tile_signoff.rst, runs/tile_clean_rebuild.rst |
-| Core clock, top | as the tile | routed, flow's extraction: setup WNS -474.4 ps, TNS -157,781.7 ps, hold -78.7 ps at FF; sign-off: setup -5.242 ns at SS (scan_in[7] into the ring-clock head of chain 7, 2,150 of 25,862 endpoints miss), hold -257 ps (func) and -148 ps (shift) at SS | runs/top_detailed_route.rst |
+| Core clock, top | as the tile | sign-off: setup -5.706 ns and hold -297.4 ps at SS on the scan links between the clocks, which the func constraints time in that run; with the later func false paths on the same build (`--only slack`): setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF | runs/make_signoff_clean.rst |
 | Sustained throughput | at least 9 edges per cycle | 9.007 edges per cycle (65,915 sources in 7,318 cycles) | signoff bench check, `+test=workload` |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
 | Coverage | 90% of lines and branches | top 100% of lines (721), 99.32% of branches (292 of 294); tile 100% of both | signoff coverage check |
@@ -44,15 +45,15 @@ the outline of 583.2 x 291.6 µm.
 | Tile starting utilization | 58% | 57.1% (die 123.12 x 61.56 µm) | runs/tile_route.rst |
 | Plain channels between tiles | at most 12 µm | 11.664 µm | runs/top_place_links.rst |
 | Top outline | twice as wide as high | 583.2 x 291.6 µm (170,061 µm²), fixed at RTL freeze | runs/top_first_pass.rst |
-| Vt mix, tile | at most 35% SLVT, at least 30% RVT | 18.9% SLVT, 54.6% RVT of 31,314 cells | `make gas_tile-vt-mix` on the routed tile |
-| Vt mix, top | at most 35% SLVT, at least 30% RVT | 6.8% SLVT, 54.4% RVT of 54,244 cells on the routed top | `make gas_top-vt-mix` |
-| Scan chains | 8 chains at each level, the top's running through its segment and then tiles 0 to 7 | `make scan-shift` passes on both levels' final netlists: tile 8 chains of 611 and 607 flops; top 8 chains of 5,890 and 6,177 flops, 47,407 scan flops, protocol kept | runs/tile_clean_rebuild.rst, runs/top_detailed_route.rst |
-| Flat timing | both levels' final netlists and SPEF, both corners and modes | `make flat-timing` ran on both levels' final netlists and sign-off parasitics and fails: func at SS setup WNS -5,243.3 ps (paths not yet read), -391.8 ps across the tiles' boundary, hold -257.0 ps; shift hold -69.9 ps | runs/top_detailed_route.rst |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks; IR drop 0.36% against 0.5%, 4.70 mW on the workload | runs/tile_signoff.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the first whole run (4,329 s), among others on DRC (V8 spacing in the grid's via stacks, M6 and M7 width), LVS (20 shorts), IR drop (VDD 4.72%, VSS 6.39% against 1.5%), slack and slew; gatesim, bench, coverage, mutants, placement, grid, power, macros, corners and parasitics pass | runs/top_detailed_route.rst |
+| Vt mix, tile | at most 35% SLVT, at least 30% RVT | 18.9% SLVT, 54.5% RVT of 31,314 cells | `make gas_tile-vt-mix` in make signoff, runs/make_signoff_clean.rst |
+| Vt mix, top | at most 35% SLVT, at least 30% RVT | 5.7% SLVT, 54.9% RVT of 54,820 cells on the routed top | `make gas_top-vt-mix` in make signoff, runs/make_signoff_clean.rst |
+| Scan chains | 8 chains at each level, the top's running through its segment and then tiles 0 to 7 | `make scan-shift` passes on both levels' final netlists: tile 8 chains of 611 and 607 flops; top 8 chains of 5,890 and 6,177 flops, 47,407 scan flops, protocol kept (run by hand on the build of make signoff, whose scan targets were passed by as done) | runs/make_signoff_clean.rst |
+| Flat timing | both levels' final netlists and SPEF, both corners and modes | `make flat-timing` in make signoff fails: func at SS setup -5,706.7 ps and hold -297.4 ps (the same scan links), -481.3 ps and -242.9 ps across the tiles' boundary; shift hold -93.9 ps at FF; 3,569 drivers without parasitics, not read | runs/make_signoff_clean.rst |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, in make signoff from a clean checkout; IR drop 0.36% against 0.5%, 4.70 mW on the workload | runs/make_signoff_clean.rst, runs/tile_signoff.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL in make signoff (4,147 s): routing (731 router violations), DRC (M6 and M7 maximum width, V7 enclosure), LVS (16 shorts), IR drop (VDD 2.42% against 1.5%), slack, slew, clocks (port skew 76.8 ps), crossings, macros; bench, coverage, mutants, gatesim, placement, grid, power, corners, parasitics, sdc, constrained and exceptions pass; levels now passes | runs/make_signoff_clean.rst |
 | Hand-off views | LEF, GDS, Liberty at SS, TT and FF | written for the tile (build/gas_tile/views); the top has a GDS (its SRAMs are the kit's abstract, empty in the stream) | runs/tile_route.rst, runs/top_detailed_route.rst |
 | RTL freeze | declared with the outline | declared (Canvasback-GAS specification, Floorplan) | |
-| `make signoff` from a clean checkout | rebuilds both levels and signs off, time recorded | the tile's part ran from a clean clone in 5,115 s (SIGNOFF PASS); the top's part has not run from clean, so the whole time is not recorded | runs/tile_clean_rebuild.rst |
+| `make signoff` from a clean checkout | rebuilds both levels and signs off, time recorded | 15,739 s (4 h 22 min) at commit e759339, exit 2 on the top's failing checks; its scan targets did nothing (fixed since; the scan shift was run by hand on the same build) | runs/make_signoff_clean.rst |
 
 The figures come from the runs named, and `runs/runs.rst` lists every run.
 Open items stand in `signoff/pending`.
@@ -77,7 +78,7 @@ Other targets:
 | `make model` | runs the Murphi models of the gather protocol in `formal/` (outside CI; needs the Debian package `rumur`) |
 | `make gas_tile-place`, `make gas_top-place` | synthesis, floorplan, power grid and placement of one level, each stage saved in `build/LEVEL/` |
 | `make gas_tile-route`, `make gas_tile-views` | the tile's scan chains, clock tree, routing, ECO, GDS and views; `gas_top-` targets do the same for the top |
-| `make signoff` | both levels from the RTL to GDS at 8 threads, the sign-off command on each, and the own scripts below; the top's synthesis, placement and scan run beside the tile's routing, and each step's status lands in `build/signoff/steps` |
+| `make signoff` | both levels from the RTL to GDS at 8 threads, the sign-off command on each, and the own scripts below; the tile's sign-off run goes beside the top's layout, and each step's status lands in `build/signoff/steps` |
 | `make four-state`, `make scan-shift LEVEL=...` | the four-state reset check in Icarus, and the scan shift simulation of a stitched netlist |
 | `make reports` | Vt mix, floorplan, clock and flat timing figures (`flow/report/`); the clock and flat timing figures read the sign-off runs' SS and FF parasitics |
 | `make selftest` | each own script on its bad inputs, where it must fail |
