@@ -226,7 +226,7 @@ Against the first whole run:
      - 2.42% (nine points a bump)
    * - IR drop, VSS
      - 6.39%
-     - not measured: a source beyond the die (below)
+     - stopped on a source beyond the die; 2.41% with the bumps fixed (below)
    * - setup at SS, func
      - -5.242 ns (scan_in[7])
      - -5.706 ns (scan_in[7])
@@ -257,8 +257,13 @@ Reading the misses:
 - ir: VSS stopped on ``power.sources: ['M9', 589.68, 21.16] lies on no
   wire of VSS``. The bump writer gave both rails 14 bumps a row, which puts
   VSS's 14th beyond the 583.2 µm die; it now counts each rail's bumps from
-  the die's width (70 and 65, as before). VDD fell from 4.72% to 2.42%
-  with the pads, still over 1.5%.
+  the die's width (70 and 65, as before). With that fix, ``signoff run
+  --only ir`` on the same build (1,036 s) gives VDD 2.42% (16.9 mV at
+  ``clock_tile_3_1``) and VSS 2.41% (16.9 mV at ``bank_read_data[363]``),
+  down from 4.72% and 6.39% with one point a bump, and still over the
+  top's 1.5%. In the first whole run's VSS map the drop lay between 17
+  and 45 mV across the whole core band, near the bumps too, so most of it
+  is in the grid below M8 rather than in the feed.
 - slack: setup and hold in func are still set by ``scan_in[7]`` and
   ``scan_lockup_7`` across the two clocks, since the clone predates the
   false paths. With the func constraints of commit ``aa41a16``, ``signoff
@@ -355,7 +360,8 @@ Not done or not checked
   the func false paths and clock net names committed after the clone have
   not run through a whole pass. Only the func slack (``--only slack``) and
   the IR drop (``--only ir``) were measured with the later constraints and
-  bumps, on this run's build.
+  bumps, on this run's build. The grid has not been sized to the top's
+  current.
 - runs/signoff.csv still holds the first whole run's figures, so the
   record check fails until the next whole run is made with ``--record``.
 - The maximum-width markers on M6 and M7, the flat timing's unannotated

@@ -50,7 +50,7 @@ RTL freeze is declared, with the outline of 583.2 x 291.6 µm.
 | Scan chains | 8 chains at each level, the top's running through its segment and then tiles 0 to 7 | `make scan-shift` passes on both levels' final netlists: tile 8 chains of 611 and 607 flops; top 8 chains of 5,890 and 6,177 flops, 47,407 scan flops, protocol kept (run by hand on the build of make signoff, whose scan targets were passed by as done) | runs/make_signoff_clean.rst |
 | Flat timing | both levels' final netlists and SPEF, both corners and modes | `make flat-timing` in make signoff fails: func at SS setup -5,706.7 ps and hold -297.4 ps (the same scan links), -481.3 ps and -242.9 ps across the tiles' boundary; shift hold -93.9 ps at FF; 3,569 drivers without parasitics, not read | runs/make_signoff_clean.rst |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, in make signoff from a clean checkout; IR drop 0.36% against 0.5%, 4.70 mW on the workload | runs/make_signoff_clean.rst, runs/tile_signoff.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL in make signoff (4,147 s): routing (731 router violations), DRC (M6 and M7 maximum width, V7 enclosure), LVS (16 shorts), IR drop (VDD 2.42% against 1.5%), slack, slew, clocks (port skew 76.8 ps), crossings, macros; bench, coverage, mutants, gatesim, placement, grid, power, corners, parasitics, sdc, constrained and exceptions pass; levels now passes | runs/make_signoff_clean.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL in make signoff (4,147 s): routing (731 router violations), DRC (M6 and M7 maximum width, V7 enclosure), LVS (16 shorts), IR drop (VDD 2.42%, VSS 2.41% with the bumps fixed, against 1.5%), slack, slew, clocks (port skew 76.8 ps), crossings, macros; bench, coverage, mutants, gatesim, placement, grid, power, corners, parasitics, sdc, constrained and exceptions pass; levels now passes | runs/make_signoff_clean.rst |
 | Hand-off views | LEF, GDS, Liberty at SS, TT and FF | written for the tile (build/gas_tile/views); the top has a GDS (its SRAMs are the kit's abstract, empty in the stream) | runs/tile_route.rst, runs/top_detailed_route.rst |
 | RTL freeze | declared with the outline | declared (Canvasback-GAS specification, Floorplan) | |
 | `make signoff` from a clean checkout | rebuilds both levels and signs off, time recorded | 15,739 s (4 h 22 min) at commit e759339, exit 2 on the top's failing checks; its scan targets did nothing (fixed since; the scan shift was run by hand on the same build) | runs/make_signoff_clean.rst |
