@@ -88,7 +88,11 @@ R12 to R15 come from a second review of the plan with those fixes in place.
        the channel no longer overflows; the 978 that remain after 20
        iterations lie over the SRAM rows. Of the 894 violations that the
        detailed router left, 33 lie in the channel, 193 over the SRAM rows
-       and 668 over the north tiles, so the finding stays open
+       and 668 over the north tiles. In the clean run of ``make signoff``
+       (run record "make signoff from a clean checkout") 617 overflow
+       remain and the router leaves 731, about 600 in the north channel
+       between tiles 1 and 2, 90 by the east SRAMs and 5 in the crossbar
+       channel, so the finding stays open
    * - R9
      - A 12 µm bank-unit column takes about 480 wires and reaches 278 SRAM
        pins, and its channel end was 82% full on M3 and M5.
@@ -162,7 +166,8 @@ R12 to R15 come from a second review of the plan with those fixes in place.
      - test=load_unload, test=ring
 
 The testbench runs are in CI at every landing, and the Murphi models run
-with ``make model``. The items marked later do not exist yet. They are
-covered by the first full ``make signoff`` run, which builds each level to
-GDS and runs the four-state Icarus simulation and the scan shift simulation
-beside the sign-off command.
+with ``make model``. The layout runs come from ``make signoff``, which
+builds each level to GDS and runs the four-state Icarus simulation and the
+scan shift simulation beside the sign-off command. Its first run from a
+clean checkout passed the scan targets by, so there the scan shift was run
+by hand on its build (run record "make signoff from a clean checkout").
