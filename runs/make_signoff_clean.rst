@@ -306,7 +306,9 @@ Own scripts
   607 flops) and the top's 8 chains (5,890 and 6,177 flops, 47,407 of
   47,407 scan flops) each returned their pattern, and the protocol held
   (``SCAN SHIFT PASS`` at both levels, 42 s in Icarus and 414 s in
-  Verilator).
+  Verilator). With the static pattern rules, ``make scan-netlist-gas_tile
+  scan-shift-gas_tile`` on another build's tile wrote the netlist and ran
+  the shift (``SCAN SHIFT PASS``, 68 s), where it had done nothing.
 - ``make clock-figures`` on the sign-off parasitics: 0 checks failed in
   each of the 8 sessions. The top's registers arrive from 341.7 to 871.0
   ps at SS in func (mean 715.0 ps), and its port registers lie from -373.3
