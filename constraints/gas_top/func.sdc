@@ -19,9 +19,10 @@ source constraints/gas_top/crossings.sdc
 # Scan data into and out of the ring-clock head of chain 7 crosses between
 # the two clocks. With scan_en low no register takes its scan input, so
 # these links carry nothing in functional operation, and shift mode times
-# them with both clocks in phase.
-set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
+# them with both clocks in phase. The links exist once the chains are
+# stitched, which also adds the lockup latch.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
+    set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
     set_false_path -from $lockup_latches -to [get_clocks clk]
 }
