@@ -273,7 +273,9 @@ Reading the misses:
   and hold -142.4 ps at SS (``u_bank[6].u_unit.load_bank_copy`` to
   ``u_bank[5].sram_write_data[5]/SI``), -119.7 ps at TT and -134.3 ps at
   FF, on 1,083 to 2,113 endpoints. Nothing repairs setup or hold after
-  routing at the top.
+  routing at the top. On the synthesized top of CI's early run the false
+  path to ``ring_clk`` matched no path, so both false paths now apply only
+  once the chains are stitched (commit ``57bc411``).
 - clocks: the port registers spread to 76.8 ps from the mean at SS, and
   856 of 1,212 lie over the 47.05 ps window; the flow's own extraction
   gave 86.9 ps after routing, against 25.1 ps after the tree.
