@@ -157,13 +157,14 @@ Sign-off run of the top
 -----------------------
 
 ``signoff run signoff/gas_top.toml`` took 4,147 s (4,329 s in the first
-whole run) with the tile of this run as its hardened block:
+whole run) with the tile of this run as its hardened block. The lock
+check, which had no locked limits to compare beside the clone, was N/A
+and is left out below:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 40 s
    PASS  design       14 of 14 items passed, 44 s
    FAIL  structure    7 of 8 items passed, 61 s
