@@ -65,7 +65,7 @@ cts: scan
 
 grt: cts
 	@$(call flow_stamp,5_grt) $(flow_build)/5_cts.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
-		flow/lib/global_route.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl -- \
+		flow/lib/global_route.tcl flow/lib/hold_leftovers.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl -- \
 		"$(call flow_openroad,5_grt,global_route)"
 
 route: grt

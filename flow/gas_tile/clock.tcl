@@ -29,6 +29,11 @@ set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
 
+# On the global routes repair_timing left the control_damping and
+# control_teleport registers up to 12 ps short of the hold margin without
+# touching them, though their setup has 80 ps to spare.
+set hold_leftover_repair 1
+
 # The ECO on the routed tile repairs to a few ps past zero, for the small
 # differences between the flow's extraction and sign-off's. It swaps Vt
 # on the failing paths and leaves the wires alone, since its detailed route

@@ -30,6 +30,12 @@ if {![info exists route_repair_global] || $route_repair_global} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
     set_placement_padding -global -left $place_padding -right $place_padding
     detailed_placement {*}$legalize_options
+    if {[info exists hold_leftover_repair] && $hold_leftover_repair} {
+        step "repairing the hold endpoints that repair_timing left"
+        source flow/lib/hold_leftovers.tcl
+        repair_hold_leftovers $hold_margin $setup_margin $hold_cells
+        detailed_placement {*}$legalize_options
+    }
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_repaired.rpt
     global_connect

@@ -1,0 +1,73 @@
+# Hold endpoints left by repair_timing
+
+# Give each endpoint that repair_timing left under the hold margin one delay
+# cell in front of it, sized up while setup keeps its own margin. The
+# resizer leaves some port paths untouched (RSZ-0064), though the setup side
+# of these paths has room for a small delay cell.
+proc repair_hold_leftovers {hold_margin setup_margin cells} {
+    set paths [find_timing_paths -path_delay min -corner $::hold_corner \
+        -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin]
+
+    # Take names and slacks first, since edits invalidate the paths found.
+    set endpoints {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack < $hold_margin} {
+            lappend endpoints [list [get_full_name [get_property $path endpoint]] $slack]
+        }
+    }
+
+    set inserted 0
+    set skipped 0
+    foreach endpoint $endpoints {
+        set pin_name [lindex $endpoint 0]
+        set pin [get_pins $pin_name]
+        set hold_slack [endpoint_hold_slack $pin_name]
+        if {$hold_slack >= $hold_margin} {
+            continue
+        }
+        set setup_slack [endpoint_setup_slack $pin]
+        if {$setup_slack < $setup_margin + 3.0 * ($hold_margin - $hold_slack)} {
+            incr skipped
+            continue
+        }
+
+        # Insert the smallest cell next to the register, then size it up.
+        set instance [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set box [$instance getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set name hold_leftover_$inserted
+        insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin_name] \
+            -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr inserted
+        set chosen [lindex $cells 0]
+        foreach cell [lrange $cells 1 end] {
+            if {[endpoint_hold_slack $pin_name] >= $hold_margin} {
+                break
+            }
+            replace_cell [get_cells $name] $cell
+            if {[endpoint_setup_slack [get_pins $pin_name]] < $setup_margin} {
+                replace_cell [get_cells $name] $chosen
+                break
+            }
+            set chosen $cell
+        }
+    }
+    puts [format "hold leftovers: %d delay cells inserted, %d endpoints without setup room" $inserted $skipped]
+}
+
+proc endpoint_setup_slack {pin} {
+    set path [find_timing_paths -path_delay max -corner $::timing_corner -to $pin]
+    if {$path eq ""} {
+        return 1e6
+    }
+    return [get_property $path slack]
+}
+
+proc endpoint_hold_slack {pin_name} {
+    set path [find_timing_paths -path_delay min -corner $::hold_corner -to [get_pins $pin_name]]
+    return [get_property $path slack]
+}
