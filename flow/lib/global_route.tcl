@@ -7,6 +7,15 @@ source flow/$level/clock.tcl
 source flow/$level/route.tcl
 set block [ord::get_db_block]
 
+# Read the constraints again on the routed wires, so that the port delays
+# count from the register whose arrival is the mean on these wires. Chosen
+# on placement parasitics, the top's reference clocked 57 ps after the mean
+# on its global routes.
+proc reference_on_routes {} {
+    read_constraints
+    estimate_parasitics -global_routing
+}
+
 # Route globally, and stop on any overflow unless the level lets it pass to
 # detailed routing.
 step "global routing on $signal_layers"
@@ -14,6 +23,7 @@ set congestion [expr {[info exists route_allow_congestion] && $route_allow_conge
 global_route -congestion_iterations $route_congestion_iterations {*}$congestion \
     -congestion_report_file $build/reports/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+reference_on_routes
 report_stage_timing 5_grt_routed
 
 # Repair what the routed wires cost, keeping the hold margin of the tree,
@@ -41,6 +51,7 @@ if {![info exists route_repair_global] || $route_repair_global} {
     global_connect
     check_supplies
     estimate_parasitics -global_routing
+    reference_on_routes
 } else {
     step "no repair on global routes: the ECO repairs on extracted parasitics"
 }
