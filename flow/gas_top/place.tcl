@@ -138,6 +138,55 @@ proc before_global_placement {} {
     }
     global_connect
     step "added $count tile link buffers in the channel beside the tile columns"
+
+    place_north_port_buffers
+}
+
+# Put the buffer of every north port at the top of the crossbar channel,
+# under its pin, so that the port's own net runs straight down on M7 over
+# the tile and the SRAM row, and the buffer drives the rest. Left to the
+# placer, the buffers sat beside the stream slices, and the port nets of
+# 58 fF took 320 to 400 ps at the slow corner (runs/top_second_pass.rst).
+proc place_north_port_buffers {} {
+    set block [ord::get_db_block]
+    set die_top [[$block getDieArea] yMax]
+    set site_width [[lindex [$block getRows] 0] getSpacing]
+
+    # the channel's top row, below the north SRAMs
+    set sram_y0 {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+            lappend sram_y0 [[$inst getBBox] yMin]
+        }
+    }
+    set north_sram_y [tcl::mathfunc::max {*}$sram_y0]
+    set top_row {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $north_sram_y && ($top_row eq "" || [$box yMax] > [[$top_row getBBox] yMax])} {
+            set top_row $row
+        }
+    }
+    set row_box [$top_row getBBox]
+
+    set count 0
+    foreach term [$block getBTerms] {
+        set pin_box [$term getBBox]
+        if {[$pin_box yMax] < $die_top} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+            set origin [$row_box xMin]
+            set x [expr {$origin + (([$pin_box xCenter] - $origin) / $site_width) * $site_width}]
+            $inst setOrient [$top_row getOrient]
+            $inst setLocation $x [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            incr count
+        }
+    }
+    step "put $count north port buffers at the top of the channel under their pins"
 }
 
 # Repair resizes some link buffers where they stand, so let the legalizer
@@ -145,12 +194,12 @@ proc before_global_placement {} {
 proc before_legalization {} {
     set released 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match tile_link_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        if {[regexp {^(tile_link_.*|input[0-9]+|output[0-9]+)$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
             $inst setPlacementStatus PLACED
             incr released
         }
     }
-    step "released $released link buffers for legalization"
+    step "released $released link and port buffers for legalization"
 
     # Buffer the die-crossing crossbar and load nets every
     # repair_wire_length, since repair for slew alone left a BUFx16f
