@@ -12,6 +12,12 @@ set clock_wire_layer M5
 # buffer, about 110 ps after the mean.
 set clock_options {-sink_clustering_enable -distance_between_buffers 150 -sink_clustering_max_diameter 40}
 
+# Synthesis maps the clock gates to the RVT ICGx1. In the bank units one
+# drove 13.8 fF into its gated tree with a 215.7 ps slew and added 135 ps,
+# and the gated registers clocked about 300 ps after the tiles' registers
+# (runs/flat_timing_annotation.rst).
+set clock_gate_cell ICGx3_ASAP7_75t_L
+
 # margins and hold cells as in the tile
 set hold_margin 5
 set setup_margin 10
@@ -379,6 +385,18 @@ proc before_clock_tree {} {
         $pin disconnect
     }
     step "took [llength $::sram_clock_pins] SRAM and [llength $::tile_clock_pins] tile clock pins off the clock net"
+
+    # Give every clock gate the drive of clock_gate_cell before the tree is
+    # built, so that the builder balances the gated branches with it.
+    set master [[ord::get_db] findMaster $::clock_gate_cell]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+            $inst swapMaster $master
+            incr swapped
+        }
+    }
+    step "gave $swapped clock gates the drive of $::clock_gate_cell"
 }
 
 # Delay the early leaf nets and balance the port registers' leaves, then
