@@ -149,7 +149,6 @@ proc before_global_placement {} {
 # 58 fF took 320 to 400 ps at the slow corner (runs/top_second_pass.rst).
 proc place_north_port_buffers {} {
     set block [ord::get_db_block]
-    set die_top [[$block getDieArea] yMax]
     set site_width [[lindex [$block getRows] 0] getSpacing]
 
     # the channel's top row, below the north SRAMs
@@ -169,23 +168,26 @@ proc place_north_port_buffers {} {
     }
     set row_box [$top_row getBBox]
 
-    set count 0
+    set buffers [dict create]
     foreach term [$block getBTerms] {
-        set pin_box [$term getBBox]
-        if {[$pin_box yMax] < $die_top} continue
+        if {![string match {edge_t*} [$term getName]] && ![string match {vertex_*_t*} [$term getName]]} continue
         set net [$term getNet]
-        if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
-            set origin [$row_box xMin]
-            set x [expr {$origin + (([$pin_box xCenter] - $origin) / $site_width) * $site_width}]
-            $inst setOrient [$top_row getOrient]
-            $inst setLocation $x [$row_box yMin]
-            $inst setPlacementStatus FIRM
-            incr count
+            if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+                dict set buffers $inst [[$term getBBox] xCenter]
+            }
         }
     }
+    set origin [$row_box xMin]
+    dict for {inst pin_x} $buffers {
+        set x [expr {$origin + (($pin_x - $origin) / $site_width) * $site_width}]
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$top_row getOrient]
+        $inst setLocation $x [$row_box yMin]
+        $inst setPlacementStatus FIRM
+    }
+    set count [dict size $buffers]
     step "put $count north port buffers at the top of the channel under their pins"
 }
 
