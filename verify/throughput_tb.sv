@@ -100,8 +100,27 @@ module throughput_tb;
     endgenerate
 
     wire running = (bench.dut.u_sequencer.state == 3'd2) | (bench.dut.u_sequencer.state == 3'd3);
-    wire feeder_blocked = bench.dut.u_feeder.decoded_valid & ~bench.dut.u_feeder.send;
-    wire feeder_empty = ~bench.dut.u_feeder.decoded_valid & ~bench.dut.u_feeder.marker_send;
+
+    // Find per tile whether the feeder holds its entries, and whether it lacks the credits for them
+    wire [7:0] feeder_holding;
+    wire [7:0] feeder_short;
+
+    generate
+        for (tile = 0; tile < 8; tile = tile + 1) begin : gen_feeder
+            wire [$bits(bench.dut.u_feeder.tile_front)/8-1:0] front;
+            wire [$bits(bench.dut.u_feeder.tile_ready)/8-1:0] ready;
+
+            for (genvar window = 0; window < $bits(front); window++) begin : gen_window
+                assign front[window] = bench.dut.u_feeder.tile_front[8*window+tile];
+                assign ready[window] = bench.dut.u_feeder.tile_ready[8*window+tile];
+            end
+
+            assign feeder_holding[tile] = |front;
+            assign feeder_short[tile] = (|front) & ~(|ready);
+        end
+    endgenerate
+
+    wire feeder_no_beat = ~bench.dut.u_feeder.beat_valid;
 
     // Classify every lane's issue slot in every counted cycle
     longint count [0:TILE_ENDED];
@@ -116,7 +135,10 @@ module throughput_tb;
         if (unsent[lane]) return queued[lane] ? BANK_QUEUED : BANK_IN_FLIGHT;
         if (!space[lane]) return BUFFER_FULL;
         if (ended[tile]) return TILE_ENDED;
-        if (!head_valid[tile]) return feeder_blocked ? FEEDER_CREDIT : (feeder_empty ? FEEDER_NO_BEAT : FEEDER_OTHER_TILES);
+        if (!head_valid[tile]) begin
+            if (feeder_short[tile]) return FEEDER_CREDIT;
+            return (!feeder_holding[tile] && feeder_no_beat) ? FEEDER_NO_BEAT : FEEDER_OTHER_TILES;
+        end
         if (!descriptor_space[tile] && dealer_idle[tile]) return DESCRIPTORS_FULL;
         return ROW_BOUNDARY;
     endfunction
