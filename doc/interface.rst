@@ -668,6 +668,11 @@ an end marker, an entry of kind 11, alone in slot 0. A tile takes the slots of
 one cycle in slot order. The top sends a slot to a tile only while it holds a
 credit for it.
 
+Each tile receives its own entries in stream order, and the slots of one
+cycle come from one beat. The order between tiles is free. The top may send
+a tile entries of a later beat before another tile gets its entries of an
+earlier one, and the tiles may get their end markers in different cycles.
+
 The top pulses ``control_start`` only while every tile shows ``status_done``
 or has just left reset, and holds ``control_damping`` and
 ``control_teleport`` from the cycle of the pulse. ``status_done`` falls 2

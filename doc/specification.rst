@@ -51,7 +51,8 @@ Units of the top:
        depends on an input in the same cycle.
    * - Feeder
      - Decodes the four entries of each edge beat, tracks the open row's
-       owner across beats and sends each entry to its tile under credit.
+       owner across beats and sends each entry to its tile under credit,
+       from a window of four decoded beats.
    * - Bank unit (16)
      - One per bank index. Holds 16 request slots, the round-robin arbiter,
        the address and set muxes for its two SRAMs, the 64-bit read-data
@@ -117,8 +118,17 @@ to the owner of its destination, and source entries go to the owner of the
 row that is open when they arrive. Empty entries, reserved entries and sources
 before the first header are dropped at the feeder. The feeder holds 16
 credits per tile, spends one per entry sent and gets one back with each
-``feed_credit`` pulse. It takes a beat only when each tile that the beat
-addresses has credit for all of its entries.
+``feed_credit`` pulse.
+
+Decoded beats wait in a window of four places, and a beat leaves the window
+once all of its entries for the tiles have been sent. Each cycle the feeder sends from one beat, the
+oldest in which some tile is ready. A tile is ready in a beat when it has
+entries there, none left in an older beat, and credit for all of its entries
+in that beat. Only the ready tiles' slots are marked valid, and the rest of
+the beat waits. Each tile therefore receives its own entries in stream
+order, and a tile that waits for credits holds back only its own entries
+as long as the window has a free place. The feeder takes a beat only while
+the window has a free place.
 
 In the tile, the dealer opens a row at its header and first allocates the
 read of the destination's current rank in lane 0. This read is held apart
@@ -210,8 +220,11 @@ End of the stream
 
 After the beat with ``edge_tlast`` the feeder sends each tile an end marker,
 an entry of kind 11 in slot 0, behind the last entry that it sent to that
-tile. When the dealer takes the marker it closes any open row with the
-sources dealt so far and marks the stream ended. A tile raises
+tile. The markers enter the window as one more beat, so each tile gets its
+marker as soon as its own entries are sent and it holds a credit. The feeder
+reports the stream ended to the sequencer once the last marker is sent. When
+the dealer takes the marker it closes any open row with the sources dealt so
+far and marks the stream ended. A tile raises
 ``status_done`` once it has taken the end marker, applied the rows before it
 and sent its last write. The sequencer waits for all eight, lets the write
 pipeline drain, sums the eight residuals, swaps the sets and reports the
@@ -835,6 +848,9 @@ ten workload graphs"). D = 9 holds every graph measured at 9.199 or more,
 but its cells start the tile at 59.6% inside the outline fixed at RTL
 freeze, against the 58% starting utilization (run record "gas_tile at
 return depth 9"), so D stays at 8 and the feeder's stall is the open cause.
+The feeder now sends from a window of four decoded beats, which removes
+that stall, and with it D = 8 gives 9.466 to 9.754 edges per cycle on the same eleven graphs (run record
+"Throughput over ten workload graphs", Feeder window).
 
 With 8-entry row queues the estimate fell to 7.3 at D = 8, because the queue
 must absorb a row burst of four entries a cycle. The row queue therefore has
