@@ -368,6 +368,34 @@ def make_tiny():
                 dense_entries(rows, reciprocal), 2)
 
 
+# Starved tile
+
+def make_starved():
+    rng = random.Random(77)
+    vertex_count = 256
+    owned = [[vertex for vertex in range(vertex_count) if (vertex % gm.BANKS) // 2 == tile] for tile in range(8)]
+
+    def random_sources(in_degree):
+        return [rng.randrange(vertex_count) for _ in range(in_degree)]
+
+    # Give tile 3 long rows, each followed by short rows of the other tiles. Tile 3
+    # runs out of credits while its rows fill the feeder's window, and the other
+    # tiles' entries pass its beats.
+    rows = []
+    for number in range(24):
+        rows.append((owned[3][number], random_sources(rng.randint(48, 96))))
+        for tile in (0, 1, 2, 4, 5, 6, 7):
+            rows.append((owned[tile][number], random_sources(rng.randint(0, 6))))
+
+    # End on a long row of tile 3, so that the other tiles take their end markers first
+    rows.append((owned[3][24], random_sources(80)))
+
+    ranks = [rng.randrange(1 << 29) for _ in range(vertex_count)]
+    words, reciprocal = pagerank_words(rows, vertex_count, ranks)
+    return Case("starved", PAGERANK_DAMPING, teleport_for(vertex_count), words,
+                dense_entries(rows, reciprocal), 2)
+
+
 # Output
 
 def write_lines(path, lines):
@@ -421,7 +449,8 @@ def main():
     parser.add_argument("--out", default=default_out, help="folder that receives one folder per case")
     arguments = parser.parse_args()
 
-    builders = [make_workload, make_small, make_hotspot, make_extremes, make_products, make_malformed, make_tiny]
+    builders = [make_workload, make_small, make_hotspot, make_extremes, make_products, make_malformed, make_tiny,
+                make_starved]
     for builder in builders:
         case = builder()
         print("%-9s built, writing" % case.name)

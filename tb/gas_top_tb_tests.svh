@@ -779,6 +779,17 @@
             unload_and_check(case_count, $sformatf("backpressure unload %0d", k + 1));
             vout_ready_percent = 100;
         end
+
+        // Starve tile 3 of credits with long rows, so that the other tiles' entries pass its beats in the feeder
+        load_case("starved");
+        configure_case();
+        load_vertices("starved load");
+        for (k = 0; k < case_iterations; k++) begin
+            stream_gap_percent = (k == 0) ? 0 : 30;
+            run_iteration($sformatf("starved iteration %0d", k + 1));
+            stream_gap_percent = 0;
+            unload_and_check(case_count, $sformatf("starved unload %0d", k + 1));
+        end
     endtask
 
     // ------------------------------------------------------------------
