@@ -120,6 +120,7 @@ module throughput_tb;
         end
     endgenerate
 
+    wire feeder_full = &bench.dut.u_feeder.occupied;
     wire feeder_no_beat = ~bench.dut.u_feeder.beat_valid;
 
     // Classify every lane's issue slot in every counted cycle
@@ -136,8 +137,9 @@ module throughput_tb;
         if (!space[lane]) return BUFFER_FULL;
         if (ended[tile]) return TILE_ENDED;
         if (!head_valid[tile]) begin
-            if (feeder_short[tile]) return FEEDER_CREDIT;
-            return (!feeder_holding[tile] && feeder_no_beat) ? FEEDER_NO_BEAT : FEEDER_OTHER_TILES;
+            if (feeder_holding[tile]) return feeder_short[tile] ? FEEDER_CREDIT : FEEDER_OTHER_TILES;
+            if (feeder_full) return FEEDER_CREDIT;
+            return feeder_no_beat ? FEEDER_NO_BEAT : FEEDER_OTHER_TILES;
         end
         if (!descriptor_space[tile] && dealer_idle[tile]) return DESCRIPTORS_FULL;
         return ROW_BOUNDARY;
