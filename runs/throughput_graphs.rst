@@ -716,10 +716,10 @@ Tests
 
 The top's sign-off bench and coverage were run at commit 47eafdd
 (``signoff run signoff/gas_top.toml -j 3 --only
-lock,design,bench,coverage``). Lock had no shared
-lock folder to compare with (N/A). Design, bench and coverage passed, with
-100% of lines (745 of 745) and 99.3% of branches (302 of 304), the two
-misses outside the feeder. The workload run gives 9.666 edges per cycle in
+lock,design,bench,coverage``). Lock reported N/A, since it found no
+locked limits to compare in this checkout. Design, bench and coverage
+passed, with 100% of lines (745 of 745) and 99.3% of branches (302 of
+304), the two misses outside the feeder. The workload run gives 9.666 edges per cycle in
 6,819 cycles. ``make four-state`` passed on both levels, and ``make
 throughput-selftest`` passes the new bench log and fails the cut one.
 
