@@ -389,7 +389,7 @@ Feeder window
 The old feeder decoded one beat into a register and sent it whole, only
 when every tile that owned a slot in it had credits for its share. One tile
 whose row queue was full therefore stopped the beat for all eight. The
-feeder (rtl/top/feeder.v, commit dacb1c3) now keeps a window of four
+feeder (rtl/top/feeder.v, commit 063e616) now keeps a window of four
 decoded beats. Each place holds the beat's 256 bits behind its own clock
 gate and a 32-bit mask of the slots still to send, one bit per tile and
 slot, and one bit for each pair of places tells which was filled first.
@@ -450,7 +450,7 @@ way.
 Results with the window
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make throughput`` at commit 2813b62, depth 8, with the runs as above.
+``make throughput`` at commit 496895d, depth 8, with the runs as above.
 Every unload matched the model. Lost slots by class, iteration 2:
 
 .. list-table::
@@ -613,7 +613,7 @@ Descriptors full was 0 in every run.
 
    * - Depth 8
      - Old feeder (commit 6962440)
-     - Window of four (commit 2813b62)
+     - Window of four (commit 496895d)
    * - Min, mean, max over 11 graphs
      - 8.872, 9.044, 9.158
      - 9.466, 9.648, 9.754
@@ -714,7 +714,7 @@ feeder into the edge slice's gates.
 Tests
 ~~~~~
 
-The top's sign-off bench and coverage were run at commit 47eafdd
+The top's sign-off bench and coverage were run at commit 93875b0
 (``signoff run signoff/gas_top.toml -j 3 --only
 lock,design,bench,coverage``). Lock reported N/A, since it found no
 locked limits to compare in this checkout. Design, bench and coverage
@@ -732,7 +732,7 @@ oldest beat, about 785 with the window full and a beat waiting, 103 sends
 from a beat younger than another in the window, and tile 3's end marker
 about 24 cycles after the others'. Both iterations matched the model.
 
-The mutants check (``--only mutants``) at commit 2813b62 passed with 29 of 30 and 19 of 20
+The mutants check (``--only mutants``) at commit 496895d passed with 29 of 30 and 19 of 20
 caught, as before. Its survivors are the two already listed in
 signoff/pending (bank_unit.v:105 and lane_accumulator.v:77), and its draw
 reached the feeder only in the unchanged row tracking and
