@@ -14,7 +14,7 @@ SCAN_SIM ?= $(if $(filter gas_top,$(LEVEL)),verilator,icarus)
 SCAN_DATABASE ?= build/$(LEVEL)/6_final.odb
 NETLIST ?= $(VERIFY_BUILD)/netlists/$(LEVEL).v $(if $(filter gas_top,$(LEVEL)),$(VERIFY_BUILD)/netlists/gas_tile.v)
 
-.PHONY: four-state four-state-selftest scan-netlist scan-shift scan-shift-selftest
+.PHONY: four-state four-state-selftest feeder-test scan-netlist scan-shift scan-shift-selftest
 
 # no control output unknown after reset, on the RTL in Icarus
 four-state:
@@ -23,6 +23,13 @@ four-state:
 # the same on copies of the RTL with one reset removed, which must fail
 four-state-selftest:
 	$(verify_env) bash verify/selftest.sh four-state
+
+# The feeder alone in Icarus, behind the edge port's register slice, over
+# several seeds of random streams and credit returns.
+FEEDER_SEEDS ?= 1 2 3 4 5
+
+feeder-test:
+	$(verify_env) FEEDER_SEEDS="$(FEEDER_SEEDS)" bash verify/feeder_test.sh $(VERIFY_BUILD)/feeder_test
 
 # the kit's cells for simulation, from Liberty
 $(VERIFY_CELLS): verify/cell_models.tcl flow/lib/kit.tcl
