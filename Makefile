@@ -115,4 +115,4 @@ scan-shift-gas_tile scan-shift-gas_top: scan-shift-%:
 
 # Each own script fails on its bad inputs.
 selftest:
-	$(MAKE) --no-print-directory -k four-state-selftest scan-shift-selftest report-selftest
+	$(MAKE) --no-print-directory -k four-state-selftest feeder-test-selftest scan-shift-selftest report-selftest

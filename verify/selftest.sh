@@ -46,6 +46,18 @@ for design in sys.argv[1:]:
     diff "$file" "$root/$file" | sed 's/^/    /'
 }
 
+# Copy the feeder, and change one of its rules in the copy.
+bad_feeder() {
+    local name=$1 expression=$2
+    mkdir -p "$output/$name"
+    sed "$expression" rtl/top/feeder.v > "$output/$name/feeder.v"
+    if cmp -s rtl/top/feeder.v "$output/$name/feeder.v"; then
+        echo "selftest: $name: the edit matched nothing in rtl/top/feeder.v: FAIL"
+        missed=1
+    fi
+    diff rtl/top/feeder.v "$output/$name/feeder.v" | sed 's/^/    /'
+}
+
 case "$kind" in
     four-state)
         bad_rtl vertex_out_slice rtl/top/gas_top.v u_vertex_out_slice core_rst_n
@@ -69,6 +81,23 @@ case "$kind" in
             bash verify/scan_shift.sh gas_tile "$output/late_enable" "$simulator" "$1" -- +break_protocol=enable
         expect_failure late_input "scan protocol: FAIL: scan_in" \
             bash verify/scan_shift.sh gas_tile "$output/late_input" "$simulator" "$1" -- +break_protocol=input
+        ;;
+    feeder)
+        bad_feeder credit_unchecked "s/>= {2'b00, count})/>= 5'd0)/"
+        expect_failure credit_unchecked "slots sent with 0 credits" \
+            env FEEDER_SEEDS=1 bash verify/feeder_test.sh "$output/credit_unchecked/run" "$output/credit_unchecked/feeder.v"
+        bad_feeder older_ignored "s/(|slots) \& ~(|older_held)/(|slots)/"
+        expect_failure older_ignored "holds [0-9a-f]+, expected" \
+            env FEEDER_SEEDS=1 bash verify/feeder_test.sh "$output/older_ignored/run" "$output/older_ignored/feeder.v"
+        bad_feeder ended_on_entry "s/if (marker_queued \& drained)/if (marker_insert)/"
+        expect_failure ended_on_entry "ended is high with [0-7] of 8 end markers sent" \
+            env FEEDER_SEEDS=1 bash verify/feeder_test.sh "$output/ended_on_entry/run" "$output/ended_on_entry/feeder.v"
+        bad_feeder slot3_wrong_tile "s/slot_send\[3\] \& (owner_chain\[14:12\]/slot_send[3] \& (owner_chain[11:9]/"
+        expect_failure slot3_wrong_tile "slot 3 holds [0-9a-f]+, expected" \
+            env FEEDER_SEEDS=1 bash verify/feeder_test.sh "$output/slot3_wrong_tile/run" "$output/slot3_wrong_tile/feeder.v"
+        bad_feeder in_order "s/assign older_ready\[other\] = (|tile_ready\[8\*other+7 -: 8\])/assign older_ready[other] = occupied[other]/"
+        expect_failure in_order "while a tile has been ready" \
+            env FEEDER_SEEDS=1 bash verify/feeder_test.sh "$output/in_order/run" "$output/in_order/feeder.v"
         ;;
     *)
         echo "selftest: unknown kind $kind"

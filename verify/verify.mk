@@ -14,7 +14,7 @@ SCAN_SIM ?= $(if $(filter gas_top,$(LEVEL)),verilator,icarus)
 SCAN_DATABASE ?= build/$(LEVEL)/6_final.odb
 NETLIST ?= $(VERIFY_BUILD)/netlists/$(LEVEL).v $(if $(filter gas_top,$(LEVEL)),$(VERIFY_BUILD)/netlists/gas_tile.v)
 
-.PHONY: four-state four-state-selftest feeder-test scan-netlist scan-shift scan-shift-selftest
+.PHONY: four-state four-state-selftest feeder-test feeder-test-selftest scan-netlist scan-shift scan-shift-selftest
 
 # no control output unknown after reset, on the RTL in Icarus
 four-state:
@@ -30,6 +30,10 @@ FEEDER_SEEDS ?= 1 2 3 4 5
 
 feeder-test:
 	$(verify_env) FEEDER_SEEDS="$(FEEDER_SEEDS)" bash verify/feeder_test.sh $(VERIFY_BUILD)/feeder_test
+
+# the same on copies of the feeder with one rule broken, which must fail
+feeder-test-selftest:
+	$(verify_env) bash verify/selftest.sh feeder
 
 # the kit's cells for simulation, from Liberty
 $(VERIFY_CELLS): verify/cell_models.tcl flow/lib/kit.tcl
