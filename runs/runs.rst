@@ -224,6 +224,14 @@ included, and the die.
      - not routed
      - not routed
      - not synthesized
+   * - :doc:`feeder_unit_test`
+     - feeder unit test in Icarus, seeds 1 to 5, 10,010 beats: passes; 20 of 20 broken copies of the feeder fail
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
    * - :doc:`handoff_views`
      - hand-off views of the clean run's databases by make views, read back in sta; no layout rebuilt
      - +7.1 (tile func at SS, read back from the views, as sign-off)
