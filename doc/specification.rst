@@ -220,8 +220,9 @@ End of the stream
 
 After the beat with ``edge_tlast`` the feeder sends each tile an end marker,
 an entry of kind 11 in slot 0, behind the last entry that it sent to that
-tile. The markers enter the window as one more beat, so each tile gets its
-marker as soon as its own entries are sent and it holds a credit. The feeder
+tile. The markers enter the window as one more beat once it has a free
+place, so each tile gets its marker after its own entries are sent, when it
+holds a credit and the markers' beat has entered the window. The feeder
 reports the stream ended to the sequencer once the last marker is sent. When
 the dealer takes the marker it closes any open row with the sources dealt so
 far and marks the stream ended. A tile raises

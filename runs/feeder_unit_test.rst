@@ -247,8 +247,9 @@ flow say, so they also wait for a free place. A copy of the bench with one
 more counter found a tile that had sent its entries and held a credit but
 waited for its marker behind a full window for 6, 36, 21, 93 and 0
 tile-cycles on seeds 1 to 5. The bench follows the window rule. Only the
-sentence in the specification is short of that condition. It costs cycles,
-not entries, and neither the RTL nor the specification was changed here.
+sentence in the specification was short of that condition. It costs cycles,
+not entries. The RTL stays as it is, and the sentence now names the free
+place.
 
 Not checked
 -----------
