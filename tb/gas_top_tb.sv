@@ -195,7 +195,9 @@ module gas_top_tb;
     bit load_in_progress;
     bit load_abort;
     integer load_gap_percent;
+    integer load_hold_index;
     integer load_first_cycle;
+    integer load_last_cycle;
     integer load_words_taken;
     bit vin_valid_seen;
     bit vin_ready_seen;
@@ -452,6 +454,7 @@ module gas_top_tb;
             load_in_progress = 1'b1;
             load_words_taken = load_words_taken + 1;
             if (load_index == load_length - 1) begin
+                load_last_cycle = cycle;
                 load_finished = load_finished + 1;
                 load_active = 1'b0;
                 load_in_progress = 1'b0;
@@ -564,6 +567,8 @@ module gas_top_tb;
         if (load_active && core_live && rst_n) begin
             if (vin_valid_seen) begin
                 drive = 1'b1;
+            end else if (load_index == load_hold_index) begin
+                drive = 1'b0;
             end else if ($urandom_range(99, 0) >= load_gap_percent) begin
                 drive = 1'b1;
             end
@@ -1282,7 +1287,9 @@ module gas_top_tb;
         load_in_progress = 1'b0;
         load_abort = 1'b0;
         load_gap_percent = 0;
+        load_hold_index = -1;
         load_first_cycle = 0;
+        load_last_cycle = 0;
         load_words_taken = 0;
         vin_valid_seen = 1'b0;
         vin_ready_seen = 1'b0;

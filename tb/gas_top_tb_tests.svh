@@ -224,6 +224,9 @@
         integer source_tag;
         integer taken_mark;
         integer first_end;
+        integer attempt;
+        integer gap;
+        integer behind;
         bit load_first;
         watchdog_cycles = 100000;
         load_case("small");
@@ -318,6 +321,81 @@
         unload_and_check(case_count, "final unload");
         run_iteration("final iteration");
         unload_and_check(case_count, "unload after final iteration");
+
+        // Write an UNLOAD just before a load starts, so that it reaches the
+        // core during the load and begins right behind the load's last word.
+        // An UNLOAD that waited in the ring node instead needs two ring_clk
+        // cycles (about 21 clk cycles) to cross, so a gap under 20 shows that
+        // the core held it.
+        behind = 0;
+        for (attempt = 0; attempt < 3 && behind == 0; attempt++) begin
+            unload_behind_load($urandom_range(8, 0), gap);
+            if (gap < 0) begin
+                note("the UNLOAD ran ahead of the load");
+            end else begin
+                note($sformatf("the UNLOAD's first word left %0d cycles after the load's last word", gap));
+                if (gap < 20) behind = 1;
+            end
+        end
+        if (behind == 0) abort_run("bench: no UNLOAD began right behind a load's last word");
+    endtask
+
+    // Post an UNLOAD of 17 words and start a load of 17 fresh words a few
+    // cycles after the packet's last byte. The load's last word goes to bank
+    // 0, which the unload reads first, and waits 300 cycles at the port. The
+    // gap is the cycles from that word to the first unloaded word, or -1 when
+    // the unload ran ahead of the load.
+    task automatic unload_behind_load(input integer delay, output integer gap);
+        integer target;
+        integer waited;
+        integer k;
+
+        // Take the current set's words, then fresh ones for vertices 0 to 16
+        for (k = 0; k < case_count; k++) custom_words[k] = tag_word(set_tag[current_set], k);
+        for (k = 0; k < 17; k++) load_words[k] = random_64();
+
+        // Post the UNLOAD without waiting for its response
+        if (shadow_vertex_count != 17) ring_write(VERTEX_COUNT, 17);
+        unload_received = 0;
+        unload_tlast_count = 0;
+        unload_open_count = unload_open_count + 1;
+        target = ring_last_bytes;
+        ring_post(8'h00, {1'b1, 4'b0, CONTROL}, COMMAND_UNLOAD);
+        waited = 0;
+        while (ring_last_bytes == target) begin
+            @(posedge clk);
+            waited = waited + 1;
+            if (waited > 2000) abort_run("UNLOAD packet not sent");
+        end
+
+        // Start the load and hold its last word
+        wait_cycles(delay);
+        load_hold_index = 16;
+        arm_load(17);
+        waited = 0;
+        while (!(load_in_progress && load_index == 16)) begin
+            @(posedge clk);
+            waited = waited + 1;
+            if (waited > 4000) abort_run("load did not reach its held last word");
+        end
+        wait_cycles(300);
+
+        // Release the last word and check the unload against the words it should see
+        load_hold_index = -1;
+        wait_load("load around the UNLOAD");
+        wait_unload_words(17, "UNLOAD around the load");
+        if (unload_first_cycle < load_first_cycle) begin
+            gap = -1;
+            collect_unload(17, "UNLOAD ahead of the load");
+            for (k = 0; k < 17; k++) custom_words[k] = load_words[k];
+        end else begin
+            gap = unload_first_cycle - load_last_cycle;
+            for (k = 0; k < 17; k++) custom_words[k] = load_words[k];
+            set_tag[current_set] = CUSTOM;
+            collect_unload(17, "UNLOAD behind the load");
+        end
+        set_tag[current_set] = CUSTOM;
+        set_tag[1 - current_set] = UNKNOWN;
     endtask
 
     // ------------------------------------------------------------------
