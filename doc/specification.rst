@@ -64,9 +64,9 @@ Units of the top:
      - Drives each bank's selected 32-bit half to all eight tiles, with the
        winning lane decoded into 16 one-hot lane valids.
    * - Load and unload
-     - Registers each ``vertex_in_`` beat at the port, writes the loaded
-       words in vertex order into both sets and reads the current set out in
-       vertex order.
+     - Registers each ``vertex_in_`` beat at the port, copies each loaded
+       word once for every pair of bank units, writes the words in vertex
+       order into both sets and reads the current set out in vertex order.
    * - Sequencer and status
      - Holds the received command, runs the states below, sums the eight
        tile residuals and counts bank conflicts and cycles.
@@ -282,8 +282,8 @@ Sequencing
 The sequencer has the states IDLE, LOAD, RUN, FINISH and UNLOAD. A load
 starts from IDLE with the first accepted word and ends with the word that
 carries ``vertex_in_tlast``. The word, its valid and its last flag are
-registered at the port, so the sequencer, the load counter and the bank writes
-act on a word one cycle after the port accepts it. Only these registers,
+registered at the port, so the sequencer and the load counter act on a word
+one cycle after the port accepts it. Only these registers,
 ``vertex_in_tready`` and the sequencer's begin decision take the port's
 signals in their own cycle. The sequencer holds one received command and
 begins it only in IDLE. A ``START`` pulses ``control_start``, drives the
@@ -296,6 +296,38 @@ an output queue in front of the ``vertex_out_`` slice.
 occupied slots, through a pipelined saturating sum. ``CYCLES`` counts the
 cycles of RUN and FINISH, with the end points that Canvasback-GAS interface,
 Iteration, defines.
+
+Load path
+~~~~~~~~~
+
+After the port registers, a load word passes three more registers on its way
+to the SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Where
+     - Contents
+   * - Load word
+     - Load and unload unit, by the load counter
+     - Valid, data, address and bank of the word
+   * - Load copy (8)
+     - One for each pair of bank units (banks 2k and 2k+1), left free for
+       the placer to put beside the pair
+     - Valid, data and address. Each bank unit registers its own bank match
+       from the load word in the same cycle.
+   * - Write register
+     - Bank unit
+     - The word for both SRAMs of the bank
+
+The SRAMs write a word at the fourth clock edge after the edge at which the
+port accepts it. A command held during a load begins two cycles after the
+last word is accepted, and its first SRAM access, the read of vertex 0 by an
+``UNLOAD``, comes at the fifth edge, one cycle after the last write, even
+when the last word goes to bank 0. The end of the load is therefore not
+delayed. A ``START`` reaches the SRAMs later still, behind the feeder and the
+tiles.
 
 Clocks and resets
 -----------------
@@ -575,7 +607,10 @@ single registers reached all 32 SRAMs and missed setup by 49.9 ps), and the
 ``vertex_in`` port is registered before any logic (it reached the load
 counter through 12 levels and missed by 70.6 ps). From freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit names that reason.
+commit names that reason. The load copies were added after freeze, because
+the single load word register drove the write registers of all 16 bank units
+and missed setup by 393.3 ps on the repaired global routes of the top's
+second pass (run record "gas_top second pass: repair on the global routes").
 
 Budgets
 -------

@@ -179,10 +179,10 @@ module gas_top (
     // Banks, each a bank unit between its set A and set B SRAMs
     wire          current_set;
     wire          set_swap;
-    wire          load_valid;
+    wire [7:0]    load_valid;
     wire [3:0]    load_next_bank;
-    wire [7:0]    load_address;
-    wire [63:0]   load_data;
+    wire [63:0]   load_address;
+    wire [511:0]  load_data;
     wire          unload_issue;
     wire [11:0]   unload_index;
     wire [1023:0] bank_read_data;
@@ -215,10 +215,10 @@ module gas_top (
                 .tile_write_valid   (tile_write_valid[bank_index]),
                 .tile_write_address (tile_write_address[8*(bank_index/2)+7 -: 8]),
                 .tile_write_data    (tile_write_data[64*(bank_index/2)+63 -: 64]),
-                .load_valid         (load_valid),
+                .load_valid         (load_valid[bank_index/2]),
                 .load_next_bank     (load_next_bank),
-                .load_address       (load_address),
-                .load_data          (load_data),
+                .load_address       (load_address[8*(bank_index/2)+7 -: 8]),
+                .load_data          (load_data[64*(bank_index/2)+63 -: 64]),
                 .unload_issue       (unload_issue),
                 .unload_index       (unload_index),
                 .sram_a_enable      (sram_a_enable),

@@ -14,10 +14,10 @@ module load_unload (
     output reg           load_accept,
     output reg           load_last,
 
-    output reg           load_valid,
-    output wire [3:0]    load_next_bank,
-    output reg  [7:0]    load_address,
-    output reg  [63:0]   load_data,
+    output wire [7:0]    load_valid,
+    output reg  [3:0]    load_next_bank,
+    output wire [63:0]   load_address,
+    output wire [511:0]  load_data,
 
     input  wire          unload_start,
     input  wire [12:0]   unload_count,
@@ -55,10 +55,11 @@ module load_unload (
     end
 
     // Register each captured word with its vertex index
+    reg         word_valid;
+    reg  [7:0]  word_address;
+    reg  [63:0] word_data;
     reg  [11:0] next_index;
     wire        load_clk;
-
-    assign load_next_bank = next_index[3:0];
 
     clock_gate u_load_gate (
         .clk         (clk),
@@ -68,22 +69,60 @@ module load_unload (
     );
 
     always @(posedge load_clk) begin
-        load_data <= beat_data;
-        load_address <= next_index[11:4];
+        word_data <= beat_data;
+        word_address <= next_index[11:4];
+        load_next_bank <= next_index[3:0];
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             vertex_in_tready <= 1'b0;
-            load_valid <= 1'b0;
+            word_valid <= 1'b0;
             next_index <= 12'd0;
         end else begin
             vertex_in_tready <= load_allow;
-            load_valid <= load_accept;
+            word_valid <= load_accept;
             if (load_accept)
                 next_index <= load_last ? 12'd0 : next_index + 12'd1;
         end
     end
+
+    // Copy the word once for each pair of bank units, so that no register
+    // drives more than two units' write registers. load_next_bank needs no
+    // copy, because every bank unit registers its own match of it.
+    // Synthesis must not merge the eight copies.
+    genvar pair;
+    generate
+        for (pair = 0; pair < 8; pair = pair + 1) begin : load_copy
+            (* keep *) reg        valid_copy;
+            (* keep *) reg [7:0]  address_copy;
+            (* keep *) reg [63:0] data_copy;
+            wire                  copy_clk;
+
+            clock_gate u_copy_gate (
+                .clk         (clk),
+                .enable      (word_valid),
+                .test_enable (scan_en),
+                .gated_clk   (copy_clk)
+            );
+
+            always @(posedge copy_clk) begin
+                address_copy <= word_address;
+                data_copy <= word_data;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    valid_copy <= 1'b0;
+                else
+                    valid_copy <= word_valid;
+            end
+
+            assign load_valid[pair] = valid_copy;
+            assign load_address[8*pair+7 -: 8] = address_copy;
+            assign load_data[64*pair+63 -: 64] = data_copy;
+        end
+    endgenerate
 
     // Issue unload reads while the output FIFO has room for them
     reg         unload_active;
