@@ -227,6 +227,8 @@
         integer attempt;
         integer gap;
         integer behind;
+        integer length;
+        integer k;
         bit load_first;
         watchdog_cycles = 100000;
         load_case("small");
@@ -338,6 +340,19 @@
             end
         end
         if (behind == 0) abort_run("bench: no UNLOAD began right behind a load's last word");
+
+        // End a load once in every bank, and unload two rows after each. The
+        // bank units keep matching the last word's bank after a load, so only
+        // the load valid keeps that bank from being written again.
+        for (length = 1; length <= 16; length++) begin
+            for (k = 0; k < length; k++) begin
+                load_words[k] = random_64();
+                custom_words[k] = load_words[k];
+            end
+            arm_load(length);
+            wait_load($sformatf("load of %0d words", length));
+            unload_and_check(32, $sformatf("unload after a load of %0d words", length));
+        end
     endtask
 
     // Post an UNLOAD of 17 words and start a load of 17 fresh words a few
