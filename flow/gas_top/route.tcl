@@ -4,8 +4,10 @@
 # the detailed router of the clean run spent 70 minutes on the 617 that it
 # was given and left 731 violations. The layer adjustment is the one that
 # the router itself advised at 25% (GRT-0704), since the top uses about a
-# quarter of its tracks.
-set route_congestion_iterations 30
+# quarter of its tracks. With the north port buffers under their pins, 30
+# iterations left 40 overflow on six port nets at the die's north edge,
+# where the second pass had needed 21 to clear it.
+set route_congestion_iterations 50
 set route_allow_congestion 0
 set_global_routing_layer_adjustment $signal_layers 0.22
 
