@@ -31,8 +31,12 @@ set hold_buffer_percent 40
 
 # On the global routes repair_timing left the control_damping and
 # control_teleport registers up to 12 ps short of the hold margin without
-# touching them, though their setup has 80 ps to spare.
+# touching them, though their setup has 80 ps to spare. The step also lifts
+# every endpoint whose setup allows it to a margin of 10 ps, since routing
+# and extraction took 2 to 3 ps of hold and sign-off kept only +3.6 ps at
+# FF with 5 ps here.
 set hold_leftover_repair 1
+set hold_leftover_margin 10
 
 # The ECO on the routed tile repairs to a few ps past zero, for the small
 # differences between the flow's extraction and sign-off's. It swaps Vt

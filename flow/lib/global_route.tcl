@@ -43,7 +43,8 @@ if {![info exists route_repair_global] || $route_repair_global} {
     if {[info exists hold_leftover_repair] && $hold_leftover_repair} {
         step "repairing the hold endpoints that repair_timing left"
         source flow/lib/hold_leftovers.tcl
-        repair_hold_leftovers $hold_margin $setup_margin $hold_cells
+        set leftover_margin [expr {[info exists hold_leftover_margin] ? $hold_leftover_margin : $hold_margin}]
+        repair_hold_leftovers $leftover_margin $setup_margin $hold_cells
         detailed_placement {*}$legalize_options
     }
     check_placement -verbose
