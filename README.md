@@ -39,7 +39,7 @@ with the outline of 583.2 x 291.6 µm.
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty, hold at FF | sign-off at return depth 8 in the clean run: setup +7.1 ps, hold +0.9 ps; at depth 9 (withdrawn): +0.9 ps, +2.2 ps | runs/make_signoff_clean.rst, runs/tile_return_depth_9.rst |
 | Core clock, top | as the tile | sign-off: setup -5.706 ns and hold -297.4 ps at SS on the scan links between the clocks, which the func constraints time in that run; with the later func false paths on the same build (`--only slack`): setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF; the second pass, not yet routed in detail: setup -393.3 ps and hold -67.6 ps on its repaired global routes, with no overflow | runs/make_signoff_clean.rst, runs/top_second_pass.rst |
-| Sustained throughput | at least 9 edges per cycle | 9.007 edges per cycle at return depth 8 on the bench's workload graph, but 8.872 to 9.158 on ten more graphs of its distribution, two below 9 (`make throughput` fails); depth 9 gave 9.199 to 9.526 and was withdrawn, since it starts the tile at 59.6% | signoff bench check (`+test=workload`), runs/throughput_graphs.rst, runs/tile_return_depth_9.rst |
+| Sustained throughput | at least 9 edges per cycle | with the feeder's window of four beats, 9.466 to 9.754 edges per cycle at return depth 8 over ten more graphs of the workload's distribution and 9.666 on the bench's graph (`make throughput` passes); before it, the in-order feeder gave 8.872 to 9.158 and two graphs fell below 9 | signoff bench check (`+test=workload`), runs/throughput_graphs.rst |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
 | Coverage | 90% of lines and branches | top 100% of lines (721), 99.32% of branches (292 of 294); tile 100% of both | signoff coverage check |
 | Gather latency | at most 6 cycles | 4 cycles without contention | Murphi pipeline model (`make model`) |
