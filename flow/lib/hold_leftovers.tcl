@@ -42,6 +42,10 @@ proc repair_hold_leftovers {hold_margin setup_margin cells} {
         insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin_name] \
             -buffer_name $name -net_name ${name}_net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+        # Take the new cell's name from the driver of the register's pin,
+        # since the tool may add a suffix to the name given.
+        set name [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]]]
         incr inserted
         set chosen [lindex $cells 0]
         foreach cell [lrange $cells 1 end] {
