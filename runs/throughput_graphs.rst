@@ -451,7 +451,9 @@ Results with the window
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make throughput`` at commit 496895d, depth 8, with the runs as above.
-Every unload matched the model. Lost slots by class, iteration 2:
+Every unload matched the model. The same target on main at commit
+2319bfc, which adds the load word's copies per bank pair, gave the same
+figures on every graph (min 9.466, mean 9.648, max 9.754). Lost slots by class, iteration 2:
 
 .. list-table::
    :header-rows: 1
@@ -775,4 +777,6 @@ What was not done:
   estimated from the feeder alone.
 - Gate-level simulation (gatesim) of the new feeder was not run.
 - Ten graphs are still a small sample, as noted in Checks and gaps.
-- The change was not reviewed by anyone who had no part in it.
+- The change was not reviewed by anyone who had no part in it. The feeder
+  unit test was written afterwards by another engineer from the
+  specification (:doc:`feeder_unit_test`).
