@@ -89,6 +89,24 @@ if {$eco_method eq "vt"} {
     set setup_swaps [swap_vt max faster $eco_setup_margin $eco_hold_margin]
     set hold_swaps [swap_vt min slower $eco_hold_margin $eco_setup_margin]
     step "swapped $setup_swaps cells for setup and $hold_swaps for hold"
+
+    # Give each driver of a pin over its slew limit a faster Vt. The tile's
+    # scan enable branches have no timed path in either mode, and one RVT
+    # BUFx24 left 80 SE pins at 324.5 ps against 320 ps at FF.
+    source flow/lib/slew_drivers.tcl
+    set slew_swaps 0
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers [slew_violation_drivers]
+        if {![llength $drivers]} break
+        foreach name $drivers {
+            set variant [vt_variant [get_name [[get_cells $name] liberty_cell]] faster]
+            if {$variant ne ""} {
+                replace_cell $name $variant
+                incr slew_swaps
+            }
+        }
+    }
+    step "swapped $slew_swaps drivers for slew, [llength [slew_violation_drivers]] still over"
     report_stage_timing 5_eco
     report_worst_paths 5_eco 20
     save_stage 5_eco

@@ -252,6 +252,8 @@ set before [figures]
 set leakage_before [lmap corner $corners { leakage $corner }]
 step "before: [format_figures $before]"
 note_floors
+source flow/lib/slew_drivers.tcl
+set slew_floor [llength [slew_violation_drivers]]
 
 # Choose the swaps in the first mode.
 if {$pass eq "swap"} {
@@ -339,6 +341,19 @@ if {$pass eq "swap"} {
             if {[llength [broken_paths]]} {
                 error "Vt recovery: round $round bin $lower ps could not be mended"
             }
+
+            # Give back the swapped drivers of pins that went over their
+            # slew limit, since untimed nets such as scan enables have no
+            # slack to stop a swap.
+            foreach name [slew_violation_drivers] {
+                if {[dict exists $masters $name] && $current($name) ne [dict get $masters $name]} {
+                    swap $name [dict get $masters $name]
+                    incr returned
+                }
+            }
+            if {[llength [slew_violation_drivers]] > $slew_floor} {
+                error "Vt recovery: round $round bin $lower ps leaves pins over their slew limit"
+            }
             set kept 0
             dict for {name master} $masters {
                 if {$current($name) ne $master} { incr kept }
@@ -386,6 +401,13 @@ if {$pass eq "check"} {
                 dict unset swaps $name
                 incr returned
             }
+        }
+    }
+    foreach name [slew_violation_drivers] {
+        if {[dict exists $swaps $name]} {
+            swap $name [lindex [dict get $swaps $name] 0]
+            dict unset swaps $name
+            incr returned
         }
     }
     if {$returned} {
