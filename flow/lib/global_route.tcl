@@ -33,8 +33,7 @@ if {![info exists route_repair_global] || $route_repair_global} {
     step "repairing timing on global routes"
     global_route -start_incremental
     set wire_limit [expr {[info exists repair_wire_length] ? [list -max_wire_length $repair_wire_length] : {}}]
-    set slew_margin [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
-    repair_design {*}$wire_limit {*}$slew_margin
+    repair_design {*}$wire_limit
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
