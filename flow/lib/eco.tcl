@@ -95,14 +95,22 @@ if {$eco_method eq "vt"} {
     # BUFx24 left 80 SE pins at 324.5 ps against 320 ps at FF.
     source flow/lib/slew_drivers.tcl
     set slew_swaps 0
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 4} {incr round} {
         set drivers [slew_violation_drivers]
         if {![llength $drivers]} break
         foreach name $drivers {
-            set variant [vt_variant [get_name [[get_cells $name] liberty_cell]] faster]
-            if {$variant ne ""} {
-                replace_cell $name $variant
-                incr slew_swaps
+            # A driver at the fastest Vt already gets a faster input edge
+            # from its own driver instead.
+            for {set depth 0} {$depth < 3 && $name ne ""} {incr depth} {
+                set variant [vt_variant [get_name [[get_cells $name] liberty_cell]] faster]
+                if {$variant ne ""} {
+                    replace_cell $name $variant
+                    incr slew_swaps
+                    break
+                }
+                set inputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"]
+                set upstream [get_pins -quiet -of_objects [get_nets -of_objects [lindex $inputs 0]] -filter "direction == output"]
+                set name [expr {[llength $upstream] ? [get_full_name [get_cells -of_objects $upstream]] : ""}]
             }
         }
     }
