@@ -288,3 +288,19 @@ included, and the die.
      - 0 after 21 iterations
      - not routed
      - 60,591 cells, 583.20 x 291.60 µm
+   * - :doc:`tile_hold_leftovers`
+     - gas_tile with the hold leftovers lifted to 10 ps on the global routes, routed to GDS, Vt recovery, whole sign-off run (run B): SIGNOFF FAIL (electrical, record)
+     - +5.0 (sign-off)
+     - 0.0
+     - +7.8 (sign-off, FF)
+     - 0 after repair
+     - 0 (router)
+     - 32,355 cells, 4,932.9 µm², 123.12 x 61.56 µm
+   * - :doc:`top_third_pass`
+     - gas_top with the feeder window, the load word's copies and LVT ICGx3 clock gates, to the clock tree (run 3b); its global route did not clear its overflow
+     - -45.7 (after the tree)
+     - -2,862.0
+     - +0.9
+     - not cleared after 50 iterations
+     - not routed
+     - 62,841 cells after the tree, 583.20 x 291.60 µm
