@@ -114,8 +114,21 @@ the next pass: an input buffer under each north pin, and the load word's
 distribution (C4).
 
 Detailed routing started from this database after the stage and had not
-finished when these records were written; its result belongs to the next
-record.
+finished when these records were written. It was started again later
+(``make gas_top-finish THREADS=8``, beside the tile's runs) and stopped by
+hand in its first iteration, which it had not finished after 52 minutes:
+
+.. code-block:: text
+
+   Completing 80% with 30775 violations.
+   elapsed time = 00:37:58, memory = 22770.74 (MB).
+   Completing 90% with 32052 violations.
+   elapsed time = 00:52:16, memory = 22776.05 (MB).
+
+The clean run's first iteration had 17,678 violations at 80% after 13.6
+minutes and ended at 26,927. This pass's detailed route is therefore no
+easier than the clean run's, although its global route had no overflow;
+where its violations lie was not read, since no iteration ended.
 
 Not run
 -------
