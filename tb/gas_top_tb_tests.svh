@@ -157,6 +157,17 @@
         custom_pending = 1'b1;
     endtask
 
+    // Check CYCLES of a gap-free iteration against the RTL's measured count
+    // A lost retire or allocation cycle changes no result, so only the count shows it. Measure the
+    // counts again after an intended change of the feeder or gather timing.
+    task automatic expect_cycles(input integer expected, input string label);
+        if (last_cycles != expected) begin
+            fail($sformatf("%s: CYCLES %0d, expected exactly %0d for this gap-free stream", label, last_cycles, expected));
+        end else begin
+            note($sformatf("%s: CYCLES %0d as expected", label, last_cycles));
+        end
+    endtask
+
     // Make sure the current set can take one more checked iteration
     task automatic ensure_iterable(input string label);
         if (!(set_tag[current_set] >= 0 && set_tag[current_set] < case_iterations)) begin
@@ -880,6 +891,7 @@
         for (k = 0; k < case_iterations; k++) begin
             stream_gap_percent = (k == 0) ? 0 : 30;
             run_iteration($sformatf("starved iteration %0d", k + 1));
+            if (k == 0) expect_cycles(1108, "starved iteration 1");
             stream_gap_percent = 0;
             unload_and_check(case_count, $sformatf("starved unload %0d", k + 1));
         end
@@ -979,6 +991,7 @@
         send_start();
         send_unload(case_count);
         finish_iteration("tiny iteration 1", 1'b1);
+        expect_cycles(42, "tiny iteration 1");
         collect_unload(case_count, "tiny unload 1");
         if (unload_first_cycle <= stream_last_cycle) fail("unload began before the iteration's stream ended");
 
