@@ -33,9 +33,6 @@ if {![info exists route_repair_global] || $route_repair_global} {
     step "repairing timing on global routes"
     global_route -start_incremental
     set wire_limit [expr {[info exists repair_wire_length] ? [list -max_wire_length $repair_wire_length] : {}}]
-    if {[info exists repair_max_fanout]} {
-        set_max_fanout $repair_max_fanout [current_design]
-    }
     repair_design {*}$wire_limit
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
     unset_dont_use $hold_cells
