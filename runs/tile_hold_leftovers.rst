@@ -133,13 +133,25 @@ Three fixes were tried on run B's routed database, in this order:
      - 4 swaps, and sign-off of this run C still found 11 pins over at up
        to 321.5 ps at FF: the branch's wire, not its driver, sets the slew
 
-Run D splits every net of more than 40 loads on the global routes
+Run D split every net of more than 40 loads on the global routes
 (``set_max_fanout 40`` before ``repair_design``, commit 74995bc), which
-found 105 fanout violations and inserted 178 buffers; its global routes
-kept setup at -1.5 ps and hold at +9.9 ps.
+found 105 fanout violations and inserted 178 buffers. Its global routes
+kept setup at -1.5 ps and hold at +9.9 ps, detailed routing went from
+15,581 violations to 0 in 59 minutes, and the Vt ECO reached setup +8.9 ps
+and hold +7.2 ps. But another scan enable branch then stood over the limit
+after 21 slew swaps, worse than before:
 
-Run D was in detailed routing when this record was written, and its
-result is not part of it.
+.. code-block:: text
+
+   flow: gas_tile:  203 s: swapped 21 drivers for slew, 1 still over
+   u_lane0_buffer.gen_entry[7].u_data_gate.u_icg/SE  320.00  334.36  -14.36 (VIOLATED)
+
+The fanout limit was reverted (commit 9f409a3), so main's flow is that of
+run C. The slew of the scan enable branches after detailed routing is the
+tile's open item: their wires, not their drivers, set it, and the global
+routes' estimate lies more than 10% under it. A tighter slew limit or a
+wire length limit for these nets at placement is the next step; neither
+was run.
 
 Not done
 --------
