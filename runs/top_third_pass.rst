@@ -89,7 +89,7 @@ flow/gas_top/place.tcl).
      - 0 overflow after 21 iterations
      - 40 overflow after 30 iterations, stopped
      - overflow not cleared after 50 iterations, stopped by hand
-     - not finished at this record
+     - overflow not cleared at iteration 40 of 50, stopped
 
 After the tree the worst paths of run 3b are the stream inputs into their
 slices (``edge_tdata[60]`` -45.7 ps) and the pass-through inputs
@@ -134,8 +134,11 @@ net and began 50 more:
 
 It was stopped there, so its congestion report was not written. Run 3c,
 placed without fixing the port buffers, was started to learn whether the
-overflow follows them also with the new RTL, and had not finished its global
-route at this record.
+overflow follows them also with the new RTL. It had reached iteration 40 of
+50 without clearing its overflow after 2 hours 25 minutes when this record
+was written, and was stopped there, so the overflow does not come from the
+fixed port buffers alone; the new RTL's larger netlist (34,584 cells at
+synthesis against 30,972) is the other difference from the second pass.
 
 The placed top of run 3b is runs/pictures/gas_top_third_placed.png (drawn by
 ``make gas_top-picture``): the north pins in red spread over the tile row,
