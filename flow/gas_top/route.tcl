@@ -11,6 +11,13 @@ set route_congestion_iterations 50
 set route_allow_congestion 0
 set_global_routing_layer_adjustment $signal_layers 0.22
 
+# Keep every M7 track for the global router. M7 is the top's least used
+# layer (13.7% in run 3a's last report, against 27 to 34% on M2 to M6), and
+# over the tiles, where the north ports cross on M7 alone, the router's
+# own capacity map of run 3a's design gave 3 of 9 tracks a cell, against 7
+# beside them.
+set_global_routing_layer_adjustment M7 0.0
+
 # The clock nets keep the tree's non-default rule, which the clean run had
 # dropped to spare the global router's reruns on overflow; the clock slew
 # and port skew then missed after routing.
