@@ -304,3 +304,11 @@ included, and the die.
      - not cleared after 50 iterations
      - not routed
      - 62,841 cells after the tree, 583.20 x 291.60 µm
+   * - :doc:`tile_scan_enable`
+     - gas_tile with its scan enable tree built at 24 loads and 40 um a net, routed to GDS, Vt recovery, whole sign-off run with --record (run E): SIGNOFF PASS
+     - +5.1 (sign-off)
+     - 0.0
+     - +7.9 (sign-off, FF)
+     - 0 after repair
+     - 0 (router)
+     - 32,519 cells, 4,920.1 µm², 123.12 x 61.56 µm

@@ -5,6 +5,10 @@ set scan_chains 8
 set scan_column_width 4.0
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
+# scan_en leaves, each within about 40 um of M2 and M3
+set scan_enable_fanout 24
+set scan_enable_wire_length 40
+
 # Chain k is band k from the south, walked west to east, so that it runs
 # from scan_in at the west end of the north edge towards scan_out at the
 # east end.

@@ -7,6 +7,10 @@
 set scan_chains 8
 set scan_column_width 4.0
 set scan_port_buffer BUFx2_ASAP7_75t_L
+
+# scan_en leaves, each within about 40 um of M2 and M3
+set scan_enable_fanout 24
+set scan_enable_wire_length 40
 set scan_lockup_latch DLLx1_ASAP7_75t_L
 
 # Return the clock port that reaches a flop's clock pin through buffers

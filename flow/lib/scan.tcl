@@ -141,9 +141,67 @@ check_supplies
 estimate_parasitics -placement
 report_stage_timing 4_scan_swapped
 
-# repair the scan enable fanout and the chain ends, then setup
+# Return the nets of the tree that drives the SE pins of the scan flops and
+# clock gates, from the given net down through its buffers.
+proc enable_tree {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[enable_tree [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Hold every signal net but the given ones, run the repair, and free them.
+proc repair_only {nets args} {
+    set held {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $net in $nets} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_design {*}$args
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
+# repair the chain ends and every other net, then the scan enable tree, then setup
 step "repairing electrical limits"
+set enable_nets [enable_tree [buffered_net scan_en]]
+foreach net $enable_nets {
+    $net setDoNotTouch 1
+}
 repair_design
+foreach net $enable_nets {
+    $net setDoNotTouch 0
+}
+
+# Buffer the scan enable into small leaf nets. Built by the slew limit
+# alone, a leaf took 80 SE pins over 58 um of M2 and M3, which reached 321
+# ps at FF after detailed routing, while the global routes' parasitics
+# gave it 149 ps. The error is in the wire's resistance, so no slew margin
+# on those estimates mends it, and the leaves are bounded in fanout and
+# length instead. The fanout limit is set last in the session, because
+# repair_design would apply it to every net.
+step "buffering scan_en at $scan_enable_fanout loads and $scan_enable_wire_length um a net"
+set_max_fanout $scan_enable_fanout [current_design]
+repair_only $enable_nets -max_wire_length $scan_enable_wire_length
+set enable_nets [enable_tree [buffered_net scan_en]]
+set leaves 0
+set widest 0
+foreach net $enable_nets {
+    set loads [llength [$net getITerms]]
+    incr leaves
+    set widest [expr {max($widest, $loads - 1)}]
+}
+step "scan_en tree of $leaves nets, at most $widest loads a net"
 estimate_parasitics -placement
 step "repairing setup"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp

@@ -24,14 +24,15 @@ and 2 below the north ports' pins.
 signed them off in 4 hours 22 minutes (run `make_signoff_clean`), where the
 tile passed and the top failed. Since then the feeder sends from a window
 of four beats, and every one of ten more workload graphs gives at least
-9.466 edges per cycle (run `throughput_graphs`). The tile now lifts its hold
-endpoints to 10 ps on its global routes and keeps +7.8 ps of hold at FF in
-sign-off, but fails the slew limit at FF on one scan enable branch by 1.5
-ps, and the record (run `tile_hold_leftovers`). The top's third pass, with
+9.466 edges per cycle (run `throughput_graphs`). The tile signs off at
+main's flow (SIGNOFF PASS, run `tile_scan_enable`): it lifts its hold
+endpoints to 10 ps on its global routes and builds its scan enable tree
+at 24 loads and 40 um a net, and keeps +5.1 ps of setup at SS and +7.9 ps
+of hold at FF. The top's third pass, with
 the feeder window, a copy of the load word per bank pair and stronger clock
 gates, reached its clock tree at -45.7 ps of setup and +0.9 ps of hold, but
-its global route did not clear its overflow (run `top_third_pass`). Neither
-level is signed off at the current flow (see the table and
+its global route did not clear its overflow (run `top_third_pass`). The
+top is not signed off at the current flow (see the table and
 `signoff/pending`). RTL freeze is declared, with the outline of 583.2 x
 291.6 µm.
 
@@ -39,7 +40,7 @@ level is signed off at the current flow (see the table and
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty, hold at FF | sign-off at main's flow (run B): setup +5.0 ps, hold +7.8 ps; in the clean run +7.1 ps and +0.9 ps | runs/tile_hold_leftovers.rst, runs/make_signoff_clean.rst |
+| Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty, hold at FF | sign-off at main's flow (run E): setup +5.1 ps, hold +7.9 ps; in the clean run +7.1 ps and +0.9 ps | runs/tile_scan_enable.rst, runs/make_signoff_clean.rst |
 | Core clock, top | as the tile | sign-off: setup -5.706 ns and hold -297.4 ps at SS on the scan links between the clocks, which the func constraints time in that run; with the later func false paths on the same build (`--only slack`): setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF; the second pass, not yet routed in detail: setup -393.3 ps and hold -67.6 ps on its repaired global routes, with no overflow; the third pass after its clock tree: setup -45.7 ps, hold +0.9 ps, with no global route free of overflow | runs/make_signoff_clean.rst, runs/top_second_pass.rst, runs/top_third_pass.rst |
 | Sustained throughput | at least 9 edges per cycle | with the feeder's window of four beats, 9.466 to 9.754 edges per cycle at return depth 8 over ten more graphs of the workload's distribution and 9.666 on the bench's graph (`make throughput` passes); before it, the in-order feeder gave 8.872 to 9.158 and two graphs fell below 9 | signoff bench check (`+test=workload`), runs/throughput_graphs.rst |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
@@ -51,11 +52,11 @@ level is signed off at the current flow (see the table and
 | Tile starting utilization | 58% | 57.1% at return depth 8 in the outline fixed at RTL freeze (die 123.12 x 61.56 µm, now given to the floorplan); 59.6% at depth 9 | runs/tile_route.rst, runs/tile_return_depth_9.rst |
 | Plain channels between tiles | at most 12 µm | 11.664 µm | runs/top_place_links.rst |
 | Top outline | twice as wide as high | 583.2 x 291.6 µm (170,061 µm²), fixed at RTL freeze | runs/top_first_pass.rst |
-| Vt mix, tile | at most 35% SLVT, at least 30% RVT | 0.8% SLVT, 78.0% RVT of 32,355 cells after the Vt recovery stage at main's flow (run B); 18.9% and 54.5% in the clean run, before the stage existed | runs/tile_hold_leftovers.rst, runs/make_signoff_clean.rst |
+| Vt mix, tile | at most 35% SLVT, at least 30% RVT | 0.9% SLVT, 78.2% RVT of 32,519 cells after the Vt recovery stage at main's flow (run E, from 18.3% and 55.4%); 18.9% and 54.5% in the clean run, before the stage existed | runs/tile_scan_enable.rst, runs/make_signoff_clean.rst |
 | Vt mix, top | at most 35% SLVT, at least 30% RVT | 5.7% SLVT, 54.9% RVT of 54,820 cells on the routed top | `make gas_top-vt-mix` in make signoff, runs/make_signoff_clean.rst |
 | Scan chains | 8 chains at each level, the top's running through tiles 0 to 7 and then its own segment | `make scan-shift` passes on the stitched top in this order (4_scan): 8 chains of 5,890 and 6,177 flops, 47,407 scan flops, protocol kept; on both levels' final netlists in the earlier order (top segment first), by hand on the build of make signoff: tile 8 chains of 611 and 607 flops, top the same lengths | runs/top_scan_order.rst, runs/make_signoff_clean.rst |
 | Flat timing | both levels' final netlists and SPEF, both corners and modes | fails on the clean run's layout, now with the tiles' parts of every crossing net read (0 drivers without parasitics, and the script fails on any): func at SS setup -621.2 ps and hold -142.4 ps, across the tiles' boundary -621.2 ps (a tile's request_bank broadcast into the bank units' slot gates) and -113.0 ps (bank units' gated registers clocked about 300 ps after the tiles'); func at FF hold -135.8 ps | runs/flat_timing_annotation.rst |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL at main's flow: 25 checks pass (IR drop 0.36%, port skew 25.9 ps at SS), electrical fails on 11 SE pins of one scan enable branch at 321.5 ps against 320 ps at FF, and the record on the bench figures that the feeder window changed; SIGNOFF PASS at return depth 8 in the clean run, before the Vt recovery, the given die and the hold leftovers | runs/tile_hold_leftovers.rst, runs/make_signoff_clean.rst |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at main's flow (run E, made with `--record`, which renewed the tile's rows of runs/signoff.csv): 27 checks pass, IR drop 0.42%, port skew 25.2 ps at SS, worst slew 297 ps at SS against 320 ps; not yet from `make signoff` on a clean checkout; run B before the scan enable tree failed electrical (321.5 ps on one scan enable branch at FF) | runs/tile_scan_enable.rst, runs/tile_hold_leftovers.rst |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL in make signoff (4,147 s): routing (731 router violations), DRC (M6 and M7 maximum width, V7 enclosure), LVS (16 shorts), IR drop (VDD 2.42%, VSS 2.41% with the bumps fixed, against 1.5%), slack, slew, clocks (port skew 76.8 ps), crossings, macros; bench, coverage, mutants, gatesim, placement, grid, power, corners, parasitics, sdc, constrained and exceptions pass; levels now passes | runs/make_signoff_clean.rst |
 | Hand-off views | LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF and SDC | `make views` collects them from what each level's sign-off run judged: on the clean run 17 of 18 views, the top's func SDC refused since its constraints changed after that run; the tile's Liberty and SDC were read back in sta at sign-off's slack (func at SS), its FF and TT views, LEF and GDS were not read back; the top's sign-off reads the tile's released abstract and Liberty | runs/handoff_views.rst |
 | RTL freeze | declared with the outline | declared (Canvasback-GAS specification, Floorplan) | |
