@@ -1,0 +1,100 @@
+gas_top fourth pass
+===================
+
+Run 4a takes the third pass's design (:doc:`top_third_pass`) through a
+global route with no overflow. It differs from run 3b in two flow changes:
+the scan enable tree built apart at 24 loads and 40 um a net
+(:doc:`tile_scan_enable`), and no routing reserve on M7 for the global
+router. It starts from run 3b's synthesis, grid and placement (their stage
+stamps matched), reads the same depth-8 tile views of the clean run, and
+ran ``make gas_top-grt THREADS=8`` in a worktree of main with the two
+changes, which are commits 2294e61 and 81191d9.
+
+Why the overflow stayed
+-----------------------
+
+Three probes read run 3a's and run 3b's databases after their clock trees.
+
+The router's capacity map (the database's GCell grid after a global route)
+gave M7, the only layer on which the north ports cross the tiles, 3 free
+tracks of 9 in every cell over the tiles, and 7 beside them. The 22%
+reserve took 2 of them everywhere. Over the tiles the rest went before any
+net was routed, and it was the same with or without the top's own region
+adjustments on M2 to M6, so it comes from the router's model of the tiles.
+
+.. code-block:: text
+
+   M7 edge:     2/9 2/9 2/9 2/9 2/9 2/9      (used/capacity, beside tile 0)
+   M7 tile0:    7/9 7/9 6/9 6/9 7/9 6/9      (over tile 0, one port net in some)
+
+The guides of a probe route (3 congestion iterations on run 3a) showed the
+cost. Of 32 port nets with overflow, 13 had their buffer exactly under the
+pin and still left their pin's column. ``edge_tdata[64]`` stepped 6 um
+along the top row, came down under the M9 strap at x = 204.06 um, whose
+via stacks close M7 at 11 rows over the tile, and stepped back in the gap.
+Each of the 323 cells of vertical overflow over the tiles lay under an M9
+strap, mostly 11 to a column. The router also dropped the non-default rule of 20
+clock nets (GRT-0273) and began its iterations again after each, which is
+why run 3b was still routing after 50 iterations.
+
+M7 is the top's least used layer: 13.7% in run 3a's last report against
+27 to 34% on M2 to M6. Its reserve was dropped (``flow/gas_top/route.tcl``),
+and the other layers keep 22%.
+
+Global route
+------------
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 22/50
+   M6             2290020        688696           30.07%             0 /  0 /  0
+   M7             3739240        548621           14.67%             0 /  0 /  0
+   Total         16074257       4304119           26.78%             0 /  0 /  0
+   flow: gas_top: 1722 s: 5_grt_routed setup WNS -260.9 ps TNS -101511.3 ps (slow), hold WNS -183.8 ps (fast)
+
+The overflow cleared after 22 of 50 iterations, and no clock net lost its
+non-default rule. On the routes, before repair, setup stood at -260.9 ps
+and hold at -183.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass
+     - Run 3b
+     - Run 4a
+   * - Setup / hold after the tree (ps)
+     - -65.8 / -29.2
+     - -45.7 / +0.9
+     - -59.4 / +1.0
+   * - Cells after the tree
+     - 54,244
+     - 62,841
+     - 63,385
+   * - Overflow after the global route
+     - 0 after 21 iterations
+     - not cleared after 50
+     - 0 after 22
+   * - Setup / hold on the global routes (ps)
+     - -263.8 / -136.6
+     - not reached
+     - -260.9 / -183.8
+
+Repair on the global routes
+---------------------------
+
+Setup repair took the routes from -247.8 ps (its own figure) to -76.1 ps,
+with 289 endpoints left and -1,087.5 ps in all. Hold repair then found 2,180
+endpoints, the worst at -193.6 ps on ``u_edge_slice.skid_data[99]``, a
+north port register.
+
+.. code-block:: text
+
+   final |  186 | 4435 |  735 |  11 |  88 | +0.1% | -76.052 | -727.5 | -1087.5 | 289 | tile_slot\[0\].u_tile/feed_data[206]
+
+Not done
+--------
+
+- The 177 nets with one pin that repair_design reports (RSZ-0104), among
+  them 128 ``unload_address_copy`` bits of the bank units, were counted
+  (169 in the second pass) but not read to their cause.
