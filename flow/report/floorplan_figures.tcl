@@ -49,6 +49,11 @@ set placed_core_width [um [$core dx]]
 set placed_core_height [um [$core dy]]
 set aspect_limit [expr {$::env(FLOORPLAN_ASPECT) eq "" ? {} : [list == $::env(FLOORPLAN_ASPECT)]}]
 if {[llength $floorplan_die]} {
+    # The tile's setup gives its die alone, and the floorplan keeps the
+    # margin inside it.
+    if {![info exists core_height]} {
+        set core_height [expr {[lindex $floorplan_die 1] - 2.0 * $floorplan_margin}]
+    }
     figure die_width_um $die_width [list [lindex $floorplan_die 0] 0.001]
     figure die_height_um $die_height [list [lindex $floorplan_die 1] 0.001]
     figure core_height_um $placed_core_height [list $core_height 0.001]
