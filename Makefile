@@ -22,7 +22,7 @@ mutants:
 # What CI runs at every landing. The four groups are independent, so make -j can run them side by side.
 ci: ci-bench ci-mutants ci-tile ci-top
 
-ci-bench: bench four-state feeder-test
+ci-bench: bench four-state feeder-test tile-test
 
 ci-mutants: mutants
 
@@ -115,4 +115,4 @@ scan-shift-gas_tile scan-shift-gas_top: scan-shift-%:
 
 # Each own script fails on its bad inputs.
 selftest:
-	$(MAKE) --no-print-directory -k four-state-selftest feeder-test-selftest scan-shift-selftest report-selftest
+	$(MAKE) --no-print-directory -k four-state-selftest feeder-test-selftest tile-test-selftest scan-shift-selftest report-selftest

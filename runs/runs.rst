@@ -232,6 +232,14 @@ included, and the die.
      - not routed
      - not routed
      - not synthesized
+   * - :doc:`tile_unit_test`
+     - tile unit test in Icarus, seeds 1 to 5, 34,383 reads and 1,784 rows: passes; the lane_issue.v:53 survivor fails on every seed, and the row_queue.v:142 and lane_dealer.v:46 survivors are proved equivalent on row_queue.v
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
    * - :doc:`handoff_views`
      - hand-off views of the clean run's databases by make views, read back in sta; no layout rebuilt
      - +7.1 (tile func at SS, read back from the views, as sign-off)

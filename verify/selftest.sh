@@ -58,6 +58,37 @@ bad_feeder() {
     diff rtl/top/feeder.v "$output/$name/feeder.v" | sed 's/^/    /'
 }
 
+# Copy the tile's RTL, and change one of its rules in the copy. A module
+# named with an instance is copied under a new name for that instance alone.
+bad_tile() {
+    local name=$1 file=$2 expression=$3 instance=${4:-}
+    local root=$output/$name/rtl
+    local module reference copy
+    module=$(basename "$file" .v)
+    reference=$output/$name/$module.v
+    copy=$root/$module.v
+    mkdir -p "$root"
+    cp rtl/tile/*.v "$root"
+    if [ -n "$instance" ]; then
+        copy=$root/${module}_broken.v
+        sed "s/^module $module /module ${module}_broken /" "$file" > "$reference"
+        perl -0pi -e "s/\b$module( #\((?:(?!;).)*?\) $instance \()/${module}_broken\1/s" "$root/gas_tile.v"
+        if cmp -s rtl/tile/gas_tile.v "$root/gas_tile.v"; then
+            echo "selftest: $name: no instance $instance of $module found in rtl/tile/gas_tile.v: FAIL"
+            missed=1
+        fi
+        diff rtl/tile/gas_tile.v "$root/gas_tile.v" | sed 's/^/    /'
+    else
+        cp "$file" "$reference"
+    fi
+    sed "$expression" "$reference" > "$copy"
+    if cmp -s "$reference" "$copy"; then
+        echo "selftest: $name: the edit matched nothing in $file: FAIL"
+        missed=1
+    fi
+    diff "$reference" "$copy" | sed 's/^/    /'
+}
+
 case "$kind" in
     four-state)
         bad_rtl vertex_out_slice rtl/top/gas_top.v u_vertex_out_slice core_rst_n
@@ -98,6 +129,14 @@ case "$kind" in
         bad_feeder in_order "s/assign older_ready\[other\] = (|tile_ready\[8\*other+7 -: 8\])/assign older_ready[other] = occupied[other]/"
         expect_failure in_order "while a tile has been ready" \
             env FEEDER_SEEDS=1 bash verify/feeder_test.sh "$output/in_order/run" "$output/in_order/feeder.v"
+        ;;
+    tile)
+        bad_tile lane0_late_ready rtl/tile/lane_issue.v "s/assign late_ready = ready \& from_head;/assign late_ready = ready \& from_head \& ~(8'd1 << 1);/" u_lane0_issue
+        expect_failure lane0_late_ready "lane 0: issued the younger read" \
+            bash verify/tile_test.sh "$output/lane0_late_ready/run" "$output/lane0_late_ready/rtl"
+        bad_tile residual_kept rtl/tile/apply.v "/end else if (start) begin/{n;s/residual <= 48'd0;/residual <= residual;/}"
+        expect_failure residual_kept "residual [0-9a-f]+, expected" \
+            bash verify/tile_test.sh "$output/residual_kept/run" "$output/residual_kept/rtl"
         ;;
     *)
         echo "selftest: unknown kind $kind"

@@ -14,7 +14,8 @@ SCAN_SIM ?= $(if $(filter gas_top,$(LEVEL)),verilator,icarus)
 SCAN_DATABASE ?= build/$(LEVEL)/6_final.odb
 NETLIST ?= $(VERIFY_BUILD)/netlists/$(LEVEL).v $(if $(filter gas_top,$(LEVEL)),$(VERIFY_BUILD)/netlists/gas_tile.v)
 
-.PHONY: four-state four-state-selftest feeder-test feeder-test-selftest scan-netlist scan-shift scan-shift-selftest
+.PHONY: four-state four-state-selftest feeder-test feeder-test-selftest tile-test tile-test-selftest scan-netlist scan-shift \
+	scan-shift-selftest
 
 # no control output unknown after reset, on the RTL in Icarus
 four-state:
@@ -34,6 +35,18 @@ feeder-test:
 # the same on copies of the feeder with one rule broken, which must fail
 feeder-test-selftest:
 	$(verify_env) bash verify/selftest.sh feeder
+
+# The tile alone in Icarus, fed and answered as the tile ports allow, over
+# several seeds. It checks every request, the issue order within each lane,
+# every write and the residual.
+TILE_SEEDS ?= 1 2 3 4 5
+
+tile-test:
+	$(verify_env) TILE_SEEDS="$(TILE_SEEDS)" bash verify/tile_test.sh $(VERIFY_BUILD)/tile_test
+
+# the same on copies of the tile's RTL with one rule broken, which must fail
+tile-test-selftest:
+	$(verify_env) bash verify/selftest.sh tile
 
 # the kit's cells for simulation, from Liberty
 $(VERIFY_CELLS): verify/cell_models.tcl flow/lib/kit.tcl

@@ -90,6 +90,7 @@ Other targets:
 | `make views` | collects the hand-off views of both levels from the databases and parasitics that their sign-off runs judged, into `build/views/` |
 | `make signoff` | both levels from the RTL to GDS at 8 threads, the sign-off command on each, and the own scripts below; the tile's sign-off run goes beside the top's layout, and each step's status lands in `build/signoff/steps` |
 | `make feeder-test` | the feeder alone in Icarus over five seeds of random edge streams and credit returns, checked against the specification's rules for each tile's entries, credits, the window of four beats, the end markers and `ended`; 11 s at `THREADS=2` (runs/feeder_unit_test.rst) |
+| `make tile-test` | the tile alone in Icarus over five seeds, fed and answered as its ports allow, checked for every read, the issue order within each lane, every write and the residual; 19 to 28 s at `THREADS=3` (runs/tile_unit_test.rst) |
 | `make four-state`, `make scan-shift LEVEL=...` | the four-state reset check in Icarus, and the scan shift simulation of a stitched netlist |
 | `make reports` | Vt mix, floorplan, clock and flat timing figures (`flow/report/`); the clock and flat timing figures read the sign-off runs' SS and FF parasitics |
 | `make selftest` | each own script on its bad inputs, where it must fail |
