@@ -321,10 +321,10 @@ included, and the die.
      - 0 (router)
      - 32,519 cells, 4,920.1 µm², 123.12 x 61.56 µm
    * - :doc:`top_fourth_pass`
-     - gas_top, the third pass's design with the scan enable tree built apart and no M7 reserve for the global router (run 4a), repaired on its global routes
-     - -260.9 (global routes before repair)
-     - -101,511.3
-     - -183.8
+     - gas_top, the third pass's design with the scan enable tree built apart and no M7 reserve for the global router (run 4a), repaired on its global routes; detailed routing not started, since the incremental route after the repair left setup far from met
+     - -767.3 after the repair (-260.9 before it)
+     - -79,318.3
+     - -112.4 (-183.8 before)
      - 0 after 22 iterations
-     - not yet routed
+     - not routed
      - 63,385 cells after the tree, 583.20 x 291.60 µm

@@ -84,13 +84,65 @@ Repair on the global routes
 ---------------------------
 
 Setup repair took the routes from -247.8 ps (its own figure) to -76.1 ps,
-with 289 endpoints left and -1,087.5 ps in all. Hold repair then found 2,180
-endpoints, the worst at -193.6 ps on ``u_edge_slice.skid_data[99]``, a
-north port register.
+with 289 endpoints left and -1,087.5 ps in all, after it had removed 186
+buffers. Hold repair found 2,180 endpoints, the worst at -193.6 ps on
+``u_edge_slice.skid_data[99]``, a north port register, and left -72.1 ps
+(RSZ-0064). After the legalization and the incremental route of the
+changed nets, the stage closed far worse than the repair had left it:
 
 .. code-block:: text
 
    final |  186 | 4435 |  735 |  11 |  88 | +0.1% | -76.052 | -727.5 | -1087.5 | 289 | tile_slot\[0\].u_tile/feed_data[206]
+   flow: gas_top: 8001 s: 5_grt setup WNS -767.3 ps TNS -79318.3 ps (slow), hold WNS -112.4 ps (fast)
+   _49487_/A                             320.00 1954.94 -1634.94 (VIOLATED)
+   -767.3  5  881.4  429.8  wire to _42762_/B 347   u_load_unload.load_copy[6].valid_copy$_DFF_P_/QN -> u_bank[12].sram_write_data[43]$_DFF_P_/D
+
+422 pins stood over the slew limit. Their nets are short but were routed
+long by the incremental route: the input net of ``_49487_``
+(``load_copy[2].address_copy[1]``, an INVx1 to two loads within 53 um) on
+about 580 um of guides on every layer, the load copy's valid (7 pins within
+51 x 24 um) on about 530 um, and the port net ``edge_tdata[163]``, which
+runs 115 um straight down, on about 450 um, most of it on M3 and M4. The
+detailed route was started from this database and stopped at once, since
+its timing was far from met.
+
+Clock leaves of the stream registers
+------------------------------------
+
+A probe routed run 4a's clock tree database again and timed hold before
+any repair. Of the 1,869 hold endpoints, 1,329 start at a register, 513 at
+a stream port and 27 at another port. The worst are the edge slice's and
+the feeder's registers (skid_data, feed_data), whose clock arrives late:
+``feed_data[133]`` at 975.8 ps at SS against a mean of about 680 ps.
+
+The leaf nets of these registers are long. The stream registers stand in
+a strip 2 to 6 um high along the top of the band, under the port buffers,
+and the tree builder took 30 of them at a time into one leaf, which
+``-sink_clustering_max_diameter 40`` did not bound:
+
+.. code-block:: text
+
+   span_um  width  height  flops  net
+   212.3    206.6  5.7     30     clknet_leaf_7_u_edge_slice.skid_clk
+   207.8    205.4  2.4     30     clknet_leaf_7_u_feeder.slot_window[0].data_clk
+   146.8    144.4  2.4     30     clock_delay_245_net    (feed_data[133])
+   median leaf span 9.8 um over 1,092 leaf nets
+
+The global router routes a leaf like a signal net, on M2 and M3 mostly
+(``clock_delay_245_net``: guides of about 108 um on M2 and 137 um on M3),
+while the tree was built with M5's resistance, about half of M2's and M3's.
+The same spans stood in the clock tree database, so the tree builder made
+them.
+
+Next run
+--------
+
+Run 4b takes run 4a's placement and scan chains, builds the tree with at
+most 10 sinks a leaf cluster (``-sink_clustering_size 10``), keeps
+repair_design's buffers through the first setup repair, and routes every
+net again after the repair (``flow/gas_top/route.tcl``). The re-route was
+tried on the tile's global route stage first (setup -3.8 ps and hold
++8.3 ps after it, against -3.4 and +8.8 ps without).
 
 Not done
 --------
