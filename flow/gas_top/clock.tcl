@@ -11,6 +11,7 @@ set clock_wire_layer M5
 # reached the whole west column of the pass-through through a single repair
 # buffer, about 110 ps after the mean.
 set clock_options {-sink_clustering_enable -distance_between_buffers 150 -sink_clustering_max_diameter 40}
+set clock_leaf_span_um 40
 
 # Synthesis maps the clock gates to the RVT ICGx1. In the bank units one
 # drove 13.8 fF into its gated tree with a 215.7 ps slew and added 135 ps,
@@ -404,7 +405,100 @@ proc before_clock_tree {} {
 # pin through a chain from its bank unit's branch, tuned so that each tile's
 # registers meet the top's mean arrival and each SRAM leads its bank unit's
 # registers.
+# Deal the registers of sibling leaves out again in order along the wider
+# side of their spread, each leaf keeping its count, and move each leaf's
+# buffer to its registers' centre. The tree builder took 30 stream
+# registers at a time from the strip at the top of the band into leaves up
+# to 212 um wide (10 a leaf still spanned 144 um), which the global router
+# routes on M2 and M3, so they clocked up to 300 ps late on the global
+# routes (runs/top_fourth_pass.rst).
+proc compact_leaves {max_span_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set siblings [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set sinks {}
+                break
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set parent [[$buffer findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        dict lappend siblings [$parent getName] [list $buffer $net $sinks]
+    }
+    set regrouped 0
+    set moved 0
+    dict for {parent leaves} $siblings {
+        if {[llength $leaves] < 2} continue
+        set points {}
+        set wide 0
+        foreach leaf $leaves {
+            lassign $leaf buffer net sinks
+            set xs {}
+            set ys {}
+            foreach iterm $sinks {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend xs $x
+                lappend ys $y
+                lappend points [list $iterm $x $y]
+            }
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$span > $max_span_um * $dbu} { set wide 1 }
+        }
+        if {!$wide} continue
+        set all_x [lmap point $points { lindex $point 1 }]
+        set all_y [lmap point $points { lindex $point 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$all_x] - [tcl::mathfunc::min {*}$all_x]}]
+        set height [expr {[tcl::mathfunc::max {*}$all_y] - [tcl::mathfunc::min {*}$all_y]}]
+        set major [expr {$width >= $height ? 1 : 2}]
+        set minor [expr {3 - $major}]
+        set points [lsort -integer -index $major [lsort -integer -index $minor $points]]
+        set index 0
+        foreach leaf [lsort -integer -index 0 [lmap leaf $leaves {
+                lassign $leaf buffer net sinks
+                set xs [lmap iterm $sinks { [[$iterm getInst] getBBox] xMin }]
+                set ys [lmap iterm $sinks { [[$iterm getInst] getBBox] yMin }]
+                list [expr {$major == 1 ? [tcl::mathfunc::min {*}$xs] : [tcl::mathfunc::min {*}$ys]}] $buffer $net [llength $sinks]
+            }]] {
+            lassign $leaf key buffer net count
+            set chunk [lrange $points $index [expr {$index + $count - 1}]]
+            incr index $count
+            set sum_x 0
+            set sum_y 0
+            foreach point $chunk {
+                lassign $point iterm x y
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    incr moved
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set master [$buffer getMaster]
+            $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+        }
+        incr regrouped
+    }
+    step "dealt out again the registers of $regrouped leaf groups wider than $max_span_um um, $moved registers moved"
+    detailed_placement {*}$::legalize_options
+}
+
 proc after_clock_tree {} {
+    compact_leaves $::clock_leaf_span_um
     estimate_parasitics -placement
     set ::clock_tree_built 1
     read_constraints
