@@ -31,6 +31,15 @@ set_global_routing_layer_adjustment M7 0.0
 set route_repair_global 1
 unset -nocomplain repair_wire_length
 
+# Keep repair_design's buffers through the first setup repair, and route
+# every net again once the repair is done. In run 4a repair_timing removed
+# 186 buffers, and the incremental route of the changed nets took short
+# nets around the congested band (a 53 um net of an INVx1 on about 580 um
+# of guides), which left 422 pins over the slew limit, up to 1.95 ns, and
+# setup at -767.3 ps where the repair had reached -76.1 ps.
+set repair_keep_buffers 1
+set route_again_after_repair 1
+
 # Keep that repair off the port nets, which cross a tile row. There are no
 # rows over the tiles, and repair on the global routes legalizes each
 # repeater within 500 sites and 100 rows, which 9 repeaters on long port

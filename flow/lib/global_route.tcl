@@ -34,7 +34,8 @@ if {![info exists route_repair_global] || $route_repair_global} {
     global_route -start_incremental
     set wire_limit [expr {[info exists repair_wire_length] ? [list -max_wire_length $repair_wire_length] : {}}]
     repair_design {*}$wire_limit
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+    set removal [expr {[info exists repair_keep_buffers] && $repair_keep_buffers ? "-skip_buffer_removal" : ""}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$removal
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
@@ -49,6 +50,11 @@ if {![info exists route_repair_global] || $route_repair_global} {
     }
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_repaired.rpt
+    if {[info exists route_again_after_repair] && $route_again_after_repair} {
+        step "routing every net again on the repaired netlist"
+        global_route -congestion_iterations $route_congestion_iterations {*}$congestion \
+            -congestion_report_file $build/reports/5_grt_congestion_again.rpt
+    }
     global_connect
     check_supplies
     estimate_parasitics -global_routing
