@@ -134,15 +134,63 @@ while the tree was built with M5's resistance, about half of M2's and M3's.
 The same spans stood in the clock tree database, so the tree builder made
 them.
 
-Next run
---------
+Runs 4b and 4c
+--------------
 
-Run 4b takes run 4a's placement and scan chains, builds the tree with at
-most 10 sinks a leaf cluster (``-sink_clustering_size 10``), keeps
-repair_design's buffers through the first setup repair, and routes every
-net again after the repair (``flow/gas_top/route.tcl``). The re-route was
-tried on the tile's global route stage first (setup -3.8 ps and hold
-+8.3 ps after it, against -3.4 and +8.8 ps without).
+Both take run 4a's placement and scan chains, keep repair_design's buffers
+through the first setup repair, and route every net again after the repair
+(``flow/gas_top/route.tcl``; the re-route was tried on the tile's global
+route stage first: setup -3.8 ps and hold +8.3 ps after it, against -3.4
+and +8.8 ps without). Run 4b deals the registers of sibling leaves out
+again in order along their spread, each leaf keeping its count, and moves
+each leaf buffer to its registers' centre (``compact_leaves`` in
+``flow/gas_top/clock.tcl``, for leaves wider than 40 um). Run 4c instead
+builds the tree with at most 10 sinks a cluster
+(``-sink_clustering_size 10``, not committed).
+
+.. code-block:: text
+
+   4b: flow: gas_top:   30 s: dealt out again the registers of 33 leaf groups wider than 40 um, 1778 registers moved
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4a
+     - Run 4b (leaves dealt out)
+     - Run 4c (10 sinks a cluster)
+   * - Widest leaf with registers after the tree
+     - 212.3 um (30 registers)
+     - 143.0 um (28); stream leaves 117.5 um
+     - 144.1 um (10)
+   * - Port registers from the mean after the tree (SS)
+     - within 41.1 ps
+     - within 28.5 ps
+     - within 62.2 ps
+   * - Setup / hold after the tree (ps)
+     - -59.4 / +1.0
+     - -61.0 / +4.9
+     - -36.9 / -50.6
+   * - Overflow after the global route
+     - 0
+     - 0
+     - 0
+   * - Setup WNS / TNS on the global routes before repair (ps)
+     - -260.9 / -101,511.3
+     - -335.7 / -67,566.9
+     - -346.2 / -92,094.8
+   * - Hold on the global routes before repair (ps)
+     - -183.8
+     - -118.0
+     - -216.4
+
+Smaller clusters did not shorten the stream leaves and made hold worse.
+Dealing the leaves out again took 66 ps off the worst hold and a third off
+the setup TNS on the global routes, but its worst setup path is 75 ps
+worse, not yet read, and its leaves are still up to 143 um wide, since
+each group of siblings spans the strip. Splitting such groups into more
+leaves is the next step. Both runs were repairing on their global routes
+when this record was written.
 
 Not done
 --------
