@@ -328,3 +328,11 @@ included, and the die.
      - 0 after 22 iterations
      - not routed
      - 63,385 cells after the tree, 583.20 x 291.60 µm
+   * - :doc:`top_fourth_pass` (run 4b)
+     - gas_top as run 4a with the wide clock leaves' registers dealt out again, repair_design's buffers kept and every net routed again after the repair, to its global routes
+     - -335.7 (global routes before repair)
+     - -67,566.9
+     - -118.0
+     - 0
+     - not routed
+     - 63,286 cells after the tree, 583.20 x 291.60 µm
