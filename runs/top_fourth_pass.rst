@@ -195,6 +195,14 @@ when this record was written.
 Not done
 --------
 
+- Neither run 4b nor 4c finished its repair on the global routes in this
+  session, so the re-route after the repair is judged on the tile alone.
+- The tile's sign-off (:doc:`tile_scan_enable`) was run before commit
+  75a4eec changed the shared global route script. The change adds steps
+  that only the top's settings turn on, but the tile's global route stage
+  will run again at the next ``make signoff``, since its stamp reads the
+  script.
+
 - The 177 nets with one pin that repair_design reports (RSZ-0104), among
   them 128 ``unload_address_copy`` bits of the bank units, were counted
   (169 in the second pass) but not read to their cause.
