@@ -406,15 +406,19 @@ proc before_clock_tree {} {
 # registers meet the top's mean arrival and each SRAM leads its bank unit's
 # registers.
 # Deal the registers of sibling leaves out again in order along the wider
-# side of their spread, each leaf keeping its count, and move each leaf's
-# buffer to its registers' centre. The tree builder took 30 stream
+# side of their spread, in runs no wider than max_span_um and no larger
+# than the largest leaf, and move each leaf's buffer to its registers'
+# centre. Where that takes more leaves than the siblings have, the new
+# ones copy the first sibling's buffer. The tree builder took 30 stream
 # registers at a time from the strip at the top of the band into leaves up
 # to 212 um wide (10 a leaf still spanned 144 um), which the global router
 # routes on M2 and M3, so they clocked up to 300 ps late on the global
-# routes (runs/top_fourth_pass.rst).
+# routes; dealt out by count alone, they still spanned 143 um
+# (runs/top_fourth_pass.rst).
 proc compact_leaves {max_span_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set max_span [expr {$max_span_um * $dbu}]
     set siblings [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -439,12 +443,14 @@ proc compact_leaves {max_span_um} {
     }
     set regrouped 0
     set moved 0
-    dict for {parent leaves} $siblings {
-        if {[llength $leaves] < 2} continue
+    set added 0
+    dict for {parent_name leaves} $siblings {
         set points {}
         set wide 0
+        set largest 0
         foreach leaf $leaves {
             lassign $leaf buffer net sinks
+            set largest [expr {max($largest, [llength $sinks])}]
             set xs {}
             set ys {}
             foreach iterm $sinks {
@@ -456,9 +462,11 @@ proc compact_leaves {max_span_um} {
                 lappend points [list $iterm $x $y]
             }
             set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-            if {$span > $max_span_um * $dbu} { set wide 1 }
+            if {$span > $max_span} { set wide 1 }
         }
         if {!$wide} continue
+
+        # order the registers along the wider side of their spread
         set all_x [lmap point $points { lindex $point 1 }]
         set all_y [lmap point $points { lindex $point 2 }]
         set width [expr {[tcl::mathfunc::max {*}$all_x] - [tcl::mathfunc::min {*}$all_x]}]
@@ -466,19 +474,56 @@ proc compact_leaves {max_span_um} {
         set major [expr {$width >= $height ? 1 : 2}]
         set minor [expr {3 - $major}]
         set points [lsort -integer -index $major [lsort -integer -index $minor $points]]
-        set index 0
-        foreach leaf [lsort -integer -index 0 [lmap leaf $leaves {
-                lassign $leaf buffer net sinks
-                set xs [lmap iterm $sinks { [[$iterm getInst] getBBox] xMin }]
-                set ys [lmap iterm $sinks { [[$iterm getInst] getBBox] yMin }]
-                list [expr {$major == 1 ? [tcl::mathfunc::min {*}$xs] : [tcl::mathfunc::min {*}$ys]}] $buffer $net [llength $sinks]
-            }]] {
-            lassign $leaf key buffer net count
-            set chunk [lrange $points $index [expr {$index + $count - 1}]]
-            incr index $count
+
+        # cut runs by span and count, or by the leaves' own counts if that
+        # gives fewer runs than leaves
+        set runs {}
+        set run {}
+        foreach point $points {
+            if {[llength $run] && ([llength $run] >= $largest
+                    || [lindex $point $major] - [lindex [lindex $run 0] $major] > $max_span)} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $point
+        }
+        lappend runs $run
+        set order [lsort -integer -index 0 [lmap leaf $leaves {
+            lassign $leaf buffer net sinks
+            set coordinates [lmap iterm $sinks {
+                set box [[$iterm getInst] getBBox]
+                expr {$major == 1 ? [$box xMin] : [$box yMin]}
+            }]
+            list [tcl::mathfunc::min {*}$coordinates] $buffer $net [llength $sinks]
+        }]]
+        if {[llength $runs] < [llength $leaves]} {
+            set runs {}
+            set index 0
+            foreach leaf $order {
+                set count [lindex $leaf 3]
+                lappend runs [lrange $points $index [expr {$index + $count - 1}]]
+                incr index $count
+            }
+        }
+
+        # give each run a leaf, adding leaves where the siblings run out
+        set parent [[[lindex $order 0 1] findITerm A] getNet]
+        set master [[lindex $order 0 1] getMaster]
+        foreach run $runs leaf $order {
+            if {$leaf ne ""} {
+                lassign $leaf key buffer net count
+            } else {
+                set buffer [odb::dbInst_create $block $master clock_leaf_split_$added]
+                set net [odb::dbNet_create $block clock_leaf_split_${added}_net]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect $parent
+                [$buffer findITerm Y] connect $net
+                $buffer setPlacementStatus PLACED
+                incr added
+            }
             set sum_x 0
             set sum_y 0
-            foreach point $chunk {
+            foreach point $run {
                 lassign $point iterm x y
                 if {[$iterm getNet] ne $net} {
                     $iterm disconnect
@@ -488,12 +533,13 @@ proc compact_leaves {max_span_um} {
                 set sum_x [expr {$sum_x + $x}]
                 set sum_y [expr {$sum_y + $y}]
             }
-            set master [$buffer getMaster]
+            set count [llength $run]
             $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
         }
         incr regrouped
     }
-    step "dealt out again the registers of $regrouped leaf groups wider than $max_span_um um, $moved registers moved"
+    step "dealt out again the registers of $regrouped leaf groups wider than $max_span_um um: $moved registers moved, $added leaves added"
+    global_connect
     detailed_placement {*}$::legalize_options
 }
 
