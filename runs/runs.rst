@@ -336,3 +336,11 @@ included, and the die.
      - 0
      - not routed
      - 63,286 cells after the tree, 583.20 x 291.60 µm
+   * - :doc:`top_fourth_pass` (run 4d)
+     - gas_top as run 4b with the wide clock leaves cut into runs of at most 40 um and 24 leaves added, to its global routes
+     - -321.7 (global routes before repair)
+     - -63,979.4
+     - -96.1
+     - 0 after 26 iterations
+     - not routed
+     - 63,387 cells after the tree, 583.20 x 291.60 µm

@@ -185,6 +185,12 @@ builds the tree with at most 10 sinks a cluster
      - -216.4
 
 Smaller clusters did not shorten the stream leaves and made hold worse.
+Run 4b's worst setup path on its global routes is a crossbar wire, not a
+clock leaf: ``tile_slot[3].u_tile/request_address[0]`` into
+``u_bank[8].u_unit.slot[6].address[0]`` at -335.7 ps, with 311.3 ps on one
+stage between two of repair_design's BUFx16f repeaters, although the bank's
+register clocks 209.6 ps after the tile (a probe routed run 4b's tree
+database again and timed it).
 Dealing the leaves out again took 66 ps off the worst hold and a third off
 the setup TNS on the global routes, but its worst setup path is 75 ps
 worse, not yet read, and its leaves are still up to 143 um wide, since
@@ -192,11 +198,40 @@ each group of siblings spans the strip. Splitting such groups into more
 leaves is the next step. Both runs were repairing on their global routes
 when this record was written.
 
+Run 4d
+------
+
+Run 4d deals the registers out again in runs no wider than 40 um and no
+larger than the largest sibling leaf, and adds a leaf, a copy of the first
+sibling's buffer, wherever the siblings run out. It takes run 4b's
+placement and route settings.
+
+.. code-block:: text
+
+   flow: gas_top:   40 s: dealt out again the registers of 39 leaf groups wider than 40 um: 2185 registers moved, 24 leaves added
+   flow: gas_top: 1294 s: 5_cts setup WNS -63.3 ps TNS -5113.8 ps (slow), hold WNS 4.7 ps (fast)
+   flow: gas_top: 1300 s: 5_cts clock at slow: registers 394.5 to 743.6 ps, mean 678.0 ps, port registers within 25.8 ps of the mean
+
+The stream registers' leaves now span at most 48.2 um
+(``clknet_leaf_3_u_edge_slice.skid_clk``, 18 registers). The widest leaves
+left are leaves of the ungated register tree (``clknet_leaf_6_clk_regs``,
+28 registers over 89.8 x 53.2 um), which are cut along one side only.
+Its global route cleared the overflow after 26 iterations. Before repair,
+hold on the routes is -96.1 ps (run 4a -183.8, run 4b -118.0) and setup
+-321.7 ps with -63,979.4 ps in all (run 4b -335.7 and -67,566.9 ps). Its
+repair was running at landing.
+
+.. code-block:: text
+
+   Total         16074233       4301051           26.76%             0 /  0 /  0
+   flow: gas_top: 2235 s: 5_grt_routed setup WNS -321.7 ps TNS -63979.4 ps (slow), hold WNS -96.1 ps (fast)
+
 Not done
 --------
 
-- Neither run 4b nor 4c finished its repair on the global routes in this
-  session, so the re-route after the repair is judged on the tile alone.
+- None of runs 4b, 4c and 4d finished its repair on the global routes in
+  this session, so the re-route after the repair is judged on the tile
+  alone.
 - The tile's sign-off (:doc:`tile_scan_enable`) was run before commit
   75a4eec changed the shared global route script. The change adds steps
   that only the top's settings turn on, but the tile's global route stage

@@ -37,7 +37,8 @@ global route cleared it after 22 iterations, but the incremental route
 after its repair left setup at -767.3 ps, and no detailed route was
 started. Run 4b deals the stream registers out again among their wide clock
 leaves, which took the worst hold on its global routes from -183.8 to
--118.0 ps (run `top_fourth_pass`). The top is not signed off at the current
+-118.0 ps, and run 4d cuts them to at most 40 um, -96.1 ps (run
+`top_fourth_pass`). The top is not signed off at the current
 flow (see the table and
 `signoff/pending`). RTL freeze is declared, with the outline of 583.2 x
 291.6 µm.
