@@ -478,6 +478,7 @@ proc compact_leaves {max_span_um} {
     set moved 0
     set added 0
     set split 0
+    set branched 0
     dict for {parent_name leaves} $siblings {
         set points {}
         set wide 0
@@ -517,6 +518,7 @@ proc compact_leaves {max_span_um} {
         # give each run a leaf, adding leaves where the siblings run out
         set parent [[[lindex $order 0 1] findITerm A] getNet]
         set master [[lindex $order 0 1] getMaster]
+        set placed {}
         foreach run $runs leaf $order {
             if {$leaf ne ""} {
                 lassign $leaf key buffer net count
@@ -544,10 +546,42 @@ proc compact_leaves {max_span_um} {
             }
             set count [llength $run]
             $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+            lappend placed [list $buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+
+        # Give the leaves of a group that gained leaves a parent buffer for
+        # each four within twice the span, so that they do not hang on one
+        # wire along the strip. On run 5a's global routes an added leaf's
+        # parent wire took 100 ps.
+        if {[llength $runs] > [llength $leaves]} {
+            set branch_master [[ord::get_db] findMaster $::clock_root_buffer]
+            foreach branch [bisect_points $placed [expr {2 * $max_span}] 4] {
+                if {[llength $branch] < 2} continue
+                while {[$block findInst clock_leaf_branch_$branched] ne "NULL"} { incr branched }
+                set driver [odb::dbInst_create $block $branch_master clock_leaf_branch_$branched]
+                set branch_net [odb::dbNet_create $block clock_leaf_branch_${branched}_net]
+                $branch_net setSigType CLOCK
+                [$driver findITerm A] connect $parent
+                [$driver findITerm Y] connect $branch_net
+                $driver setPlacementStatus PLACED
+                set sum_x 0
+                set sum_y 0
+                foreach point $branch {
+                    lassign $point buffer x y
+                    set input [$buffer findITerm A]
+                    $input disconnect
+                    $input connect $branch_net
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set count [llength $branch]
+                $driver setLocation [expr {$sum_x / $count - [$branch_master getWidth] / 2}] [expr {$sum_y / $count - [$branch_master getHeight] / 2}]
+                incr branched
+            }
         }
         incr regrouped
     }
-    step "dealt out again the registers of $regrouped leaf groups wider than $max_span_um um: $moved registers moved, $added leaves added"
+    step "dealt out again the registers of $regrouped leaf groups wider than $max_span_um um: $moved registers moved, $added leaves added, $branched parent buffers added"
     global_connect
     detailed_placement {*}$::legalize_options
 }
