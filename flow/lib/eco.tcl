@@ -139,6 +139,10 @@ foreach inst [$block getInsts] {
 if {![info exists eco_setup_method]} { set eco_setup_method repair }
 step "repairing setup by $eco_setup_method and hold by buffers"
 global_route -start_incremental
+if {[info exists eco_repair_slew] && $eco_repair_slew} {
+    step "repairing slew and capacitance on the extracted wires"
+    repair_design
+}
 if {$eco_setup_method eq "vt"} {
     step "swapped [swap_vt max faster $eco_setup_margin $eco_hold_margin] cells for setup"
 } else {
@@ -146,6 +150,11 @@ if {$eco_setup_method eq "vt"} {
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_leftover_repair] && $hold_leftover_repair} {
+    step "repairing the hold endpoints that repair_timing left"
+    source flow/lib/hold_leftovers.tcl
+    repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_cells
+}
 if {$eco_setup_method eq "vt"} {
     step "swapped [swap_vt max faster 0 $eco_hold_margin] cells for setup after hold"
 } else {
