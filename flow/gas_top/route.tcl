@@ -38,14 +38,20 @@ set route_repair_global 1
 # long-wire buffering at placement, where the rows are known.
 set repair_wire_length 1000
 
-# Keep repair_design's buffers through the first setup repair, and route
-# every net again once the repair is done. In run 4a repair_timing removed
-# 186 buffers, and the incremental route of the changed nets took short
-# nets around the congested band (a 53 um net of an INVx1 on about 580 um
-# of guides), which left 422 pins over the slew limit, up to 1.95 ns, and
-# setup at -767.3 ps where the repair had reached -76.1 ps.
+# Keep repair_design's buffers through the first setup repair. In run 4a
+# repair_timing removed 186 buffers, and the incremental route of the
+# changed nets took short nets around the congested band (a 53 um net of an
+# INVx1 on about 580 um of guides), which left setup at -767.3 ps where the
+# repair had reached -76.1 ps.
 set repair_keep_buffers 1
-set route_again_after_repair 1
+
+# Route only the changed nets after the repair, since the first route now
+# takes the critical nets first on the least resistive layers. Routing
+# every net again undid the repair: in run 5b it took setup from -2.3 ps in
+# the repair's own table to -250.8 ps on the return crossbar (bank units'
+# half_select into the tiles' return_data), and a second repair on those
+# routes stopped at -97.9 ps.
+set route_again_after_repair 0
 
 # Give each hold endpoint that repair_timing leaves under the margin a delay
 # cell of its own, where its setup has room. In run 4b the hold repair on
