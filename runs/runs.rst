@@ -376,3 +376,27 @@ included, and the die.
      - 0 after 16 iterations
      - not routed
      - 583.20 x 291.60 µm
+   * - :doc:`top_sixth_pass` (run 5b)
+     - run 5b's whole global route stage, every net routed again after the repair; then detailed routing, stopped by the session at iteration 1
+     - -250.8 (global routes after the stage)
+     - -21,452.7
+     - -8.0
+     - 0
+     - 62,799 after iteration 0 of the detailed route
+     - 64,912 cells after the global route, 583.20 x 291.60 µm
+   * - :doc:`top_sixth_pass` (run 5c)
+     - gas_top with parent buffers for the added clock leaves, whole global route stage, every net routed again after the repair
+     - -163.0
+     - -14,929.3
+     - -0.2
+     - 0
+     - not routed
+     - 64,889 cells, 583.20 x 291.60 µm
+   * - :doc:`top_sixth_pass` (run 5d)
+     - run 5c's tree, whole global route stage with only the changed nets routed after the repair
+     - -77.5
+     - -2,909.3
+     - -1.6
+     - 0
+     - not routed
+     - 64,889 cells, 583.20 x 291.60 µm

@@ -309,8 +309,8 @@ ps:
    flow: gas_top: 4464 s: repairing the hold endpoints that repair_timing left
 
 The leftover hold step and the route of every net after the repair were
-running when this record was written, so the stage's own figures after the
-repair are not yet known.
+running when this record was written. The stage was run again to its end
+in :doc:`top_sixth_pass`, which gives its figures after the repair.
 
 Not done
 --------
