@@ -259,4 +259,8 @@ Not done
   without it.
 * The SRAMs' clock lead on the global routes (about 120 ps against 60 ps)
   is read on run 5d only and not yet repaired.
-* Run 5d's port registers on the global routes were not read.
+* Run 5d's port registers were read on its global routes by a probe
+  (``report_clock_arrivals`` on the stage database, SS): 980 port
+  registers from 583.6 to 667.4 ps about a mean of 622.0 ps, within
+  45.4 ps, against 47.05 ps at sign-off, so little is left for detailed
+  routing.
