@@ -377,12 +377,12 @@ included, and the die.
      - not routed
      - 583.20 x 291.60 µm
    * - :doc:`top_sixth_pass` (run 5b)
-     - run 5b's whole global route stage, every net routed again after the repair; then detailed routing, stopped by the session at iteration 1
+     - run 5b's whole global route stage, every net routed again after the repair; then detailed routing, in iteration 2 at this record
      - -250.8 (global routes after the stage)
      - -21,452.7
      - -8.0
      - 0
-     - 62,799 after iteration 0 of the detailed route
+     - 62,799 after iteration 0 of the detailed route, 35,482 after iteration 1
      - 64,912 cells after the global route, 583.20 x 291.60 µm
    * - :doc:`top_sixth_pass` (run 5c)
      - gas_top with parent buffers for the added clock leaves, whole global route stage, every net routed again after the repair

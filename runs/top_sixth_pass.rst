@@ -231,7 +231,7 @@ than the clean run's top, which began with 617 overflow:
      - 62,799 (52 min)
    * - Violations after iteration 1
      - 7,286 (21 min)
-     - about 46,500 at 60% of the iteration (57 min)
+     - 35,482 (92 min)
    * - M6 / M7 wire after iteration 0 (um)
      - 333,666 / 181,747
      - 446,026 / 219,857
@@ -241,8 +241,10 @@ run's, with more wire on M6 and M7, where the resistance-aware global
 route puts the critical nets. A probe of the cell area in 10 um bins found
 the band's densest bins at 75 to 83% cell area and up to 1,600 signal pins
 (the clean run's at up to 92%), so the density alone does not explain it.
-The router's report of where the violations stand is written at iteration
-5, which had not been reached when this record was written. The run goes
+After iteration 1 the most are still M4's end-of-line keep-out (5,043),
+M3's spacing (3,976) and shorts on M2 to M4 (2,546, 2,282 and 2,166). The
+router's report of where the violations stand is written at iteration 5,
+which had not been reached when this record was written. The run goes
 on after this record, with the ECO, Vt, finish and a sign-off run without
 drc chained after it; its results are not part of this record.
 

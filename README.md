@@ -54,7 +54,7 @@ so the top now routes only the changed nets after the repair. Run 5d,
 with parent buffers for the added clock leaves (port registers within
 32.8 ps of the mean after the tree) and that change, closed its global
 route stage at -77.5 ps of setup and -1.6 ps of hold with no overflow.
-Run 5b's detailed route left 62,799 violations after its first iteration,
+Run 5b's detailed route left 62,799 violations after its first iteration and 35,482 after its second,
 and no top has yet been routed in detail to the end (run
 `top_sixth_pass`). The top is not
 signed off at the current
