@@ -26,8 +26,15 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set hold_buffer_percent 40
 
 # The SRAM clock pins are fed this far ahead of the registers of their bank
-# unit, which gives the SRAM inputs their 50 ps of hold without delay cells.
-set sram_clock_lead_ps 60
+# unit at the slow corner, for the SRAM inputs' 50 ps of hold. Hung 60 ps
+# ahead, they led by 66 to 97 ps on run 5d's global routes, where the bank
+# units' address paths into addr_in (17 to 23 gates) set the setup WNS of
+# -77.5 ps, while the SRAM outputs kept at least 515 ps of setup and the
+# SRAM inputs 25 to 56 ps of hold at the fast corner. The lead at the fast
+# corner is about a quarter of the slow one (-2.4 to 30.5 ps after run 5c's
+# tree for 60 ps), so 40 ps less at the slow corner costs the inputs about
+# 10 to 20 ps of that hold.
+set sram_clock_lead_ps 20
 
 # Each tile clock pin is fed by a chain from the clock port, and each SRAM
 # clock pin by a chain from a net of the register tree above its bank unit's
