@@ -53,6 +53,12 @@ set repair_keep_buffers 1
 # routes stopped at -97.9 ps.
 set route_again_after_repair 0
 
+# Repair setup again on the routes of the legalized cells, twice. On run
+# 5d's stage database a probe took setup from -60.8 ps and TNS -2,605.0 ps
+# after a repair to -67.9 ps and -1,413.6 ps after two more rounds, with
+# hold unchanged at -2.2 ps: the TNS halves, the WNS does not converge.
+set route_repair_rounds 2
+
 # Give each hold endpoint that repair_timing leaves under the margin a delay
 # cell of its own, where its setup has room. In run 4b the hold repair on
 # the global routes went from -128.8 ps to -40.2 ps at feed_data[254] and

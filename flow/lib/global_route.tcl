@@ -56,6 +56,25 @@ if {![info exists route_repair_global] || $route_repair_global} {
     }
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_repaired.rpt
+
+    # Repair setup again on the routes of the legalized cells. Legalization
+    # moves the repair's new buffers out of the full bank-unit fences, and
+    # the repair's parasitics follow the moved cells only once the
+    # incremental route is closed: in run 5d the repair's table ended at
+    # -1.4 ps and the stage at -77.5 ps, with buffers moved 15 to 24 um and
+    # their nets' load from 1.2 to 3.9 fF. Each round closes its own
+    # incremental route, so that the next one reads the routed wires.
+    set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 0}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+        step [format "setup round %d of %d on the routed repair: WNS %.1f ps" $round $rounds $wns]
+        if {$wns >= 0.0} break
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+        detailed_placement {*}$legalize_options
+        global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_round_$round.rpt
+    }
     if {[info exists route_again_after_repair] && $route_again_after_repair} {
         step "routing every net again on the repaired netlist"
         global_route -congestion_iterations $route_congestion_iterations {*}$congestion \
