@@ -19,9 +19,9 @@ if {[info exists route_detail_end_iteration]} {
     lappend detail_options -droute_end_iter $route_detail_end_iteration
 }
 # The router writes its violations with their places after every
-# iteration, so that a run stopped or lost early still shows where they
-# stand: run 5b's detailed route was lost after iteration 1, before its
-# first report at iteration 5.
+# iteration from iteration 1 on (it writes none for iteration 0), so that a
+# run stopped or lost early still shows where they stand: run 5b's detailed
+# route was lost after iteration 1, before its first report at iteration 5.
 step "detailed routing on $signal_layers"
 detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$detail_options
 check_antennas -report_file $build/reports/5_route_antennas.txt
