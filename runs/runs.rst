@@ -393,10 +393,18 @@ included, and the die.
      - not routed
      - 64,889 cells, 583.20 x 291.60 µm
    * - :doc:`top_sixth_pass` (run 5d)
-     - run 5c's tree, whole global route stage with only the changed nets routed after the repair
+     - run 5c's tree, whole global route stage with only the changed nets routed after the repair; then detailed routing (:doc:`top_seventh_pass`), in iteration 2 at that record
      - -77.5
      - -2,909.3
      - -1.6
      - 0
-     - not routed
+     - 60,441 after iteration 0 of the detailed route, 35,057 after iteration 1
      - 64,889 cells, 583.20 x 291.60 µm
+   * - :doc:`top_seventh_pass` (run 5f)
+     - gas_top with the SRAM clocks hung 20 ps ahead and two setup rounds after the repair, whole global route stage
+     - -28.5
+     - -91.2
+     - -5.3
+     - 0
+     - not routed
+     - 66,038 cells, 583.20 x 291.60 µm
