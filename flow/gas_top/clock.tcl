@@ -405,6 +405,34 @@ proc before_clock_tree {} {
         }
     }
     step "gave $swapped clock gates the drive of $::clock_gate_cell"
+
+    # Keep where placement put each clock gate, for after_clock_tree.
+    set ::clock_gate_places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict set ::clock_gate_places [$inst getName] [$inst getLocation]
+        }
+    }
+}
+
+# Put the clock gates back where placement left them. The tree builder
+# moves every one of the 321 gates, some of them onto SRAMs, and their
+# legalization pushed about 350 cells of each of six bank units (5, 7, 8, 9,
+# 11, 15) from their fence columns into the fences' mouths: in run 5f's tree
+# the mouths' signal pins rose from 4.8 to 7.5 per um2 to 12.6 to 13.2, and
+# the same mouths held 10,923 of run 5d's 35,057 detailed-route violations
+# after iteration 1. With the gates put back, a probe on the same scan
+# database legalized with 11,561 um of displacement against 57,292 um and
+# moved no cell out of those columns.
+proc restore_clock_gates {} {
+    set moved 0
+    dict for {name place} $::clock_gate_places {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [$inst getLocation] eq $place} continue
+        $inst setLocation {*}$place
+        incr moved
+    }
+    step "put $moved of [dict size $::clock_gate_places] clock gates back where placement left them"
 }
 
 # Delay the early leaf nets and balance the port registers' leaves, then
@@ -594,6 +622,7 @@ proc compact_leaves {max_span_um} {
 }
 
 proc after_clock_tree {} {
+    restore_clock_gates
     compact_leaves $::clock_leaf_span_um
     estimate_parasitics -placement
     set ::clock_tree_built 1
