@@ -32,9 +32,9 @@ its SRAM's ``addr_in[6]`` the clocks are the same before and after; the
 data arrives 72.4 ps later because the loads of the repair's nets grew,
 for example ``rebuffer42767`` from 1.2 to 3.9 fF and ``_42022_`` from 1.9
 to 5.1 fF. ``rebuffer42767`` is one of the repair's buffers that the
-legalizer moved 16.0 um: the repair places its buffers where the bank
-units' cells crowd at the mouths of their fences, and the legalizer moved
-82 cells more than 5 um, the farthest 24.3 um. The repair's parasitics follow the moved
+legalizer moved 16.0 um. The legalizer moved 82 cells more than 5 um, the
+farthest 24.3 um; the 31 farthest are the repair's buffers and clones, all
+in or beside the bank units' fences. The repair's parasitics follow the moved
 cells only when the incremental route is closed, and a repair after the
 legalizer in the same incremental session began from +2.7 ps again. In
 run 5d's stage, whose repair inserted and resized far more, the legalizer
@@ -301,20 +301,55 @@ signal pins in each mouth and in the band within 10 um of it:
 
 The violations stand where the signal pins are densest, at 10 to 14 pins
 per um2: the mouths of six fences and the band beside bank units 2 to 5,
-where the global router saw no overflow. The top's cells have no
-placement padding (``place_padding 0``), the placer's target density is
-0.60 over the whole core, and the repair, hold and tree buffers added
-after placement are legalized into the same places. Upper-layer
-violations (M5 to M7, V5 and V6) are 4,415 of the 31,225, so the
-resistance-aware route's extra wire on M6 and M7 is not where most of them
-stand, though it was not run without it.
+where the global router saw no overflow. Upper-layer violations (M5 to
+M7, V5 and V6) are 4,415 of the 31,225, so the resistance-aware route's
+extra wire on M6 and M7 is not where most of them stand, though it was not
+run without it.
 
-Run 5g, started before this record was written and not part of it, is
-run 5f's flow with one site of placement padding on each side of every
-cell (``place_padding 1``, uncommitted), built from synthesis, to lower
-the pin density where the violations stand; it is to be judged by its
-global route and by the detailed router's count and places after
-iterations 0 and 1. Run 5d's detailed route goes on after this record.
+Why six mouths are crowded
+--------------------------
+
+The same probe on run 5f's stage databases (whose placement is run 5d's)
+shows when the six mouths fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal pins per um2 in the mouths
+     - Bank units 5, 7, 8, 9, 11, 15
+     - The other ten
+   * - after scan insertion (``4_scan``)
+     - 4.8 to 7.5
+     - 5.6 to 8.0
+   * - after the clock tree (``5_cts``)
+     - 12.6 to 13.2
+     - 5.7 to 8.1
+
+Comparing each cell's place before and after the tree stage, 353 cells
+of bank unit 8 left its fence column (the part beside the SRAMs) for the
+mouth, moving 6.2 to 20.5 um (median 15.5 um), and no new cell stood in the column. A probe
+repeated the stage's first steps on the scan database: a plain
+legalization of that database moves nothing; the tree builder
+(``clock_tree_synthesis``) moves all 321 clock gates, some of them onto
+the SRAMs (bank unit 8's ``u_read_gate`` from 62.4, 101.0 um to 76.9,
+107.5 um, inside ``u_bank[8].u_sram_b``); and the legalization in
+``compact_leaves`` then moves 57,292 um in all and pushes the columns'
+cells into the mouths. With the gates put back where placement left them
+before that legalization, the same probe moved 11,561 um in all and no
+cell out of the six columns:
+
+.. code-block:: text
+
+   probe: clock gates moved by the tree builder and put back: 321 of 321
+   total displacement      11560.8 u
+   max displacement           32.4 u
+
+The tree stage now puts the clock gates back before its legalization
+(commit 4a87cd0). Run 5h, run 5f's flow with that change from run 5f's
+scan database, was started before this record was written; its results
+are not part of it. Run 5g, run 5f's flow with one site of placement
+padding (uncommitted), was stopped in its placement once the cause was
+found. Run 5d's detailed route goes on after this record.
 
 The global routes of run 5d
 ---------------------------
@@ -360,13 +395,14 @@ Not done
   routes (C2), the crossbar and load wires (C3, C4), the clocks (C6) and
   the grid (C7) are still not measured on a routed top, and the repair ECO
   (commit 08b3eb5) has not run.
-* The cause of the detailed router's violations is located (pin density
-  at six fence mouths and beside banks 2 to 5) but not fixed; run 5g's
-  padding is the first trial and had not reached its global route when
-  this record was written.
+* The detailed router's violations are located (pin density at six fence
+  mouths and beside banks 2 to 5), and the six mouths' crowding is traced
+  to the clock gates' moves in the tree stage; the fix (commit 4a87cd0)
+  has not run through a stage, and the band beside banks 2 to 5, dense
+  already after scan insertion (9.0 to 12.7 pins per um2), has no fix.
 * The repair rounds do not converge on the WNS (probe: -60.8, -83.5,
-  -67.9 ps), since each legalization moves the new buffers again; the
-  fence mouths' crowding is the common cause with the router's violations.
+  -67.9 ps), since each legalization moves the new buffers again (up to
+  24.3 um); whether the clock gates' fix changes that is not measured.
 * The SRAM chains are still tuned on placement parasitics, and on run
   5f's routes one SRAM (``u_bank[13].u_sram_b``) leads its pair by 21.7 ps;
   its address paths are among the nine setup misses.

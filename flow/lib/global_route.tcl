@@ -58,7 +58,7 @@ if {![info exists route_repair_global] || $route_repair_global} {
     global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_repaired.rpt
 
     # Repair setup again on the routes of the legalized cells. Legalization
-    # moves the repair's new buffers out of the full bank-unit fences, and
+    # moves the repair's new buffers in and beside the bank-unit fences, and
     # the repair's parasitics follow the moved cells only once the
     # incremental route is closed: in run 5d the repair's table ended at
     # -1.4 ps and the stage at -77.5 ps, with buffers moved 15 to 24 um and

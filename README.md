@@ -57,14 +57,17 @@ route stage at -77.5 ps of setup and -1.6 ps of hold with no overflow.
 Run 5b's detailed route left 62,799 violations after its first iteration and 35,482 after its second,
 and no top has yet been routed in detail to the end (run
 `top_sixth_pass`). Run 5d's setup was lost when its repair's buffers were
-legalized out of the crowded bank-unit fences; with the SRAM clocks hung
+moved up to 24 um by legalization in and beside the bank-unit fences; with the SRAM clocks hung
 20 ps ahead of their bank units instead of 60 ps, and two more setup
 rounds on the routes of the legalized cells, run 5f closed its global
 route stage at -28.5 ps of setup, TNS -91.2 ps and -5.3 ps of hold with no
 overflow. Run 5d's detailed route left 60,441 violations after its first
 iteration and 35,057 after its second, most of them where the signal pins
 stand at 10 to 14 per µm²: the mouths of six bank-unit fences and the band
-beside bank units 3 to 5 (run `top_seventh_pass`). The top is not
+beside bank units 3 to 5. The six mouths fill when the clock tree
+builder's moves of the clock gates are legalized, and the tree stage now
+puts the gates back first, not yet run through a detailed route (run
+`top_seventh_pass`). The top is not
 signed off at the current
 flow (see the table and
 `signoff/pending`). RTL freeze is declared, with the outline of 583.2 x
