@@ -408,3 +408,11 @@ included, and the die.
      - 0
      - not routed
      - 66,038 cells, 583.20 x 291.60 µm
+   * - :doc:`top_seventh_pass` (run 5h)
+     - run 5f's flow with the clock gates put back after the tree builder, clock tree stage (global route stage running at the record)
+     - -87.9 (after the tree)
+     - -3,851.6
+     - -1.1
+     - not routed
+     - not routed
+     - 65,082 cells, 583.20 x 291.60 µm

@@ -345,11 +345,58 @@ cell out of the six columns:
    max displacement           32.4 u
 
 The tree stage now puts the clock gates back before its legalization
-(commit 4a87cd0). Run 5h, run 5f's flow with that change from run 5f's
-scan database, was started before this record was written; its results
-are not part of it. Run 5g, run 5f's flow with one site of placement
-padding (uncommitted), was stopped in its placement once the cause was
-found. Run 5d's detailed route goes on after this record.
+(commit 4a87cd0). Run 5g, run 5f's flow with one site of placement padding
+(uncommitted), was stopped in its placement once the cause was found.
+
+Run 5h: the clock gates put back
+--------------------------------
+
+Run 5h is run 5f's flow with that change (commit 4a87cd0), from run 5f's
+scan database. Its tree stage left the six mouths as scan insertion had
+them, and its timing after the tree is worse than run 5f's:
+
+.. code-block:: text
+
+   flow: gas_top:   47 s: put 321 of 321 clock gates back where placement left them
+   flow: gas_top:  549 s: 5_cts_tree clock at slow: registers 384.9 to 768.5 ps, mean 668.2 ps, port registers within 44.8 ps of the mean
+   flow: gas_top: 1497 s: 5_cts setup WNS -87.9 ps TNS -3851.6 ps (slow), hold WNS -1.1 ps (fast)
+   flow: gas_top: 1505 s: 5_cts clock at slow: registers 384.9 to 768.5 ps, mean 668.3 ps, port registers within 44.7 ps of the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree stage
+     - Run 5f
+     - Run 5h
+   * - Displacement of the first legalization (um)
+     - 57,292.5
+     - 11,560.8
+   * - Signal pins per um2 in the mouths of bank units 5, 7, 8, 9, 11, 15
+     - 12.6 to 13.2
+     - 4.8 to 7.5
+   * - Signal pins per um2 in the other ten mouths
+     - 5.7 to 8.1
+     - 5.6 to 8.0
+   * - Setup WNS / TNS, hold (ps)
+     - -48.8 / -3,293.5 / -0.5
+     - -87.9 / -3,851.6 / -1.1
+   * - Hold buffers inserted by the stage's repair
+     - 381
+     - 4,481
+   * - Port registers from the mean, SS (47.05 ps allowed)
+     - within 33.6 ps
+     - within 44.7 ps
+   * - Cells
+     - 64,958
+     - 65,082
+
+Its worst paths are bank unit 15's ``write_valid`` register into its
+SRAM's ``addr_in`` through an HB4 hold cell of 172 ps, from -87.9 ps; the
+cause (the gated branches' arrivals with the gates where placement put
+them, against the SRAM chains) was not read. Its global route stage was
+still running when this record was written, and its figures and detailed
+route are not part of it. Run 5d's detailed route goes on after this
+record.
 
 The global routes of run 5d
 ---------------------------
@@ -398,7 +445,10 @@ Not done
 * The detailed router's violations are located (pin density at six fence
   mouths and beside banks 2 to 5), and the six mouths' crowding is traced
   to the clock gates' moves in the tree stage; the fix (commit 4a87cd0)
-  has not run through a stage, and the band beside banks 2 to 5, dense
+  ran through run 5h's tree stage only, which kept the mouths as scan
+  insertion left them but ended at setup -87.9 ps (run 5f: -48.8 ps) with
+  the port registers within 44.7 ps of the mean, a cost not yet read to
+  its cause; and the band beside banks 2 to 5, dense
   already after scan insertion (9.0 to 12.7 pins per um2), has no fix.
 * The repair rounds do not converge on the WNS (probe: -60.8, -83.5,
   -67.9 ps), since each legalization moves the new buffers again (up to
