@@ -406,17 +406,25 @@ proc before_clock_tree {} {
     }
     step "gave $swapped clock gates the drive of $::clock_gate_cell"
 
-    # Keep where placement put each clock gate, for after_clock_tree.
+    # Keep where placement put each clock gate, and hold the gates there
+    # while the tree is built (FIRM), so that the builder balances each
+    # gated branch from its gate's real place. Put back after the builder
+    # had moved them, the gates left run 5h's tree at setup -87.9 ps, with
+    # bank unit 15's gated slot registers 82 ps ahead of its SRAM at FF and
+    # hold cells of 172 ps on the SRAM's address; a probe showed that the
+    # builder moves none of the 321 gates when they are FIRM.
     set ::clock_gate_places {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
             dict set ::clock_gate_places [$inst getName] [$inst getLocation]
+            $inst setPlacementStatus FIRM
         }
     }
 }
 
-# Put the clock gates back where placement left them. The tree builder
-# moves every one of the 321 gates, some of them onto SRAMs, and their
+# Free the clock gates again, and put back any that the builder moved. The
+# tree builder moves every one of the 321 gates unless they are FIRM, some
+# of them onto SRAMs, and their
 # legalization pushed about 350 cells of each of six bank units (5, 7, 8, 9,
 # 11, 15) from their fence columns into the fences' mouths: in run 5f's tree
 # the mouths' signal pins rose from 4.8 to 7.5 per um2 to 12.6 to 13.2, and
@@ -428,7 +436,9 @@ proc restore_clock_gates {} {
     set moved 0
     dict for {name place} $::clock_gate_places {
         set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL" || [$inst getLocation] eq $place} continue
+        if {$inst eq "NULL"} continue
+        $inst setPlacementStatus PLACED
+        if {[$inst getLocation] eq $place} continue
         $inst setLocation {*}$place
         incr moved
     }
