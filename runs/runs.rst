@@ -409,10 +409,18 @@ included, and the die.
      - not routed
      - 66,038 cells, 583.20 x 291.60 µm
    * - :doc:`top_seventh_pass` (run 5h)
-     - run 5f's flow with the clock gates put back after the tree builder, clock tree stage (global route stage running at the record)
+     - run 5f's flow with the clock gates put back after the tree builder, clock tree stage (stopped in its global route)
      - -87.9 (after the tree)
      - -3,851.6
      - -1.1
      - not routed
      - not routed
      - 65,082 cells, 583.20 x 291.60 µm
+   * - :doc:`top_seventh_pass` (run 5i)
+     - run 5f's flow with the clock gates held in place while the tree is built, clock tree stage (global route stage running at the record)
+     - -63.3 (after the tree)
+     - -5,348.7
+     - +2.8
+     - not routed
+     - not routed
+     - 65,356 cells, 583.20 x 291.60 µm

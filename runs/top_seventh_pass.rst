@@ -391,12 +391,68 @@ them, and its timing after the tree is worse than run 5f's:
      - 65,082
 
 Its worst paths are bank unit 15's ``write_valid`` register into its
-SRAM's ``addr_in`` through an HB4 hold cell of 172 ps, from -87.9 ps; the
-cause (the gated branches' arrivals with the gates where placement put
-them, against the SRAM chains) was not read. Its global route stage was
-still running when this record was written, and its figures and detailed
-route are not part of it. Run 5d's detailed route goes on after this
-record.
+SRAM's ``addr_in`` through three HB4 hold cells of 166.6 to 174.5 ps, from
+-87.9 ps. A probe read that path: at FF the SRAM's clock arrives 82 ps
+after the gated slot registers' (``slot[15].address[0]`` at 439.4 ps, the
+SRAM at 521.6 ps), so the hold repair put the delay cells on the address
+that the slower ``write_valid`` path shares. The builder had balanced each
+gated branch from the place it had moved its gate to, and putting the gate
+back left that branch off balance. Run 5h was stopped in its global route.
+
+Run 5i: the clock gates held in place
+-------------------------------------
+
+A probe showed that the tree builder moves none of the gates when their
+placement status is FIRM, so the tree stage now holds them so while the
+tree is built and frees them after it (commit 4dc5a7a). Run 5i is run 5f's
+flow with that change, from run 5f's scan database:
+
+.. code-block:: text
+
+   flow: gas_top:   84 s: put 0 of 321 clock gates back where placement left them
+   flow: gas_top:  896 s: 5_cts_tree clock at slow: registers 393.6 to 764.6 ps, mean 678.8 ps, port registers within 31.0 ps of the mean
+   flow: gas_top: 1772 s: 5_cts setup WNS -63.3 ps TNS -5348.7 ps (slow), hold WNS 2.8 ps (fast)
+   flow: gas_top: 1781 s: 5_cts clock at slow: registers 393.6 to 764.6 ps, mean 678.9 ps, port registers within 33.9 ps of the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree stage
+     - Run 5f
+     - Run 5h
+     - Run 5i
+   * - Displacement of the first legalization (um)
+     - 57,292.5
+     - 11,560.8
+     - 12,222.6
+   * - Signal pins per um2 in the six mouths / the other ten
+     - 12.6 to 13.2 / 5.7 to 8.1
+     - 4.8 to 7.5 / 5.6 to 8.0
+     - 4.8 to 7.5 / 5.6 to 8.0
+   * - Setup WNS / TNS, hold (ps)
+     - -48.8 / -3,293.5 / -0.5
+     - -87.9 / -3,851.6 / -1.1
+     - -63.3 / -5,348.7 / +2.8
+   * - Hold buffers inserted by the stage's repair
+     - 381
+     - 4,481
+     - 4,666
+   * - Port registers from the mean, SS (47.05 ps allowed)
+     - within 33.6 ps
+     - within 44.7 ps
+     - within 33.9 ps
+   * - Cells
+     - 64,958
+     - 65,082
+     - 65,356
+
+Run 5i's worst paths after the tree are the port paths that run 5f's tree
+also led with, through HB4 hold cells (``forward_in[10]`` into the
+pass-through's west stage, -63.3 ps; ``edge_tdata`` into ``beat_data``,
+-60.2 ps); see the pending row ``top_forward_in_hold``. Its global route
+stage was still running when this record was written, and its figures and
+detailed route are not part of it. Run 5d's detailed route goes on after
+this record.
 
 The global routes of run 5d
 ---------------------------
@@ -444,11 +500,12 @@ Not done
   (commit 08b3eb5) has not run.
 * The detailed router's violations are located (pin density at six fence
   mouths and beside banks 2 to 5), and the six mouths' crowding is traced
-  to the clock gates' moves in the tree stage; the fix (commit 4a87cd0)
-  ran through run 5h's tree stage only, which kept the mouths as scan
-  insertion left them but ended at setup -87.9 ps (run 5f: -48.8 ps) with
-  the port registers within 44.7 ps of the mean, a cost not yet read to
-  its cause; and the band beside banks 2 to 5, dense
+  to the clock gates' moves in the tree stage; the gates are now held in
+  place while the tree is built (commit 4dc5a7a), which ran through run
+  5i's tree stage only (mouths as placed, setup -63.3 ps against run 5f's
+  -48.8 ps, TNS -5,348.7 ps against -3,293.5 ps, 4,666 hold buffers
+  against 381), and has not reached a global or detailed route; the band
+  beside banks 2 to 5, dense
   already after scan insertion (9.0 to 12.7 pins per um2), has no fix.
 * The repair rounds do not converge on the WNS (probe: -60.8, -83.5,
   -67.9 ps), since each legalization moves the new buffers again (up to

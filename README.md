@@ -66,9 +66,10 @@ iteration and 35,057 after its second, most of them where the signal pins
 stand at 10 to 14 per µm²: the mouths of six bank-unit fences and the band
 beside bank units 3 to 5. The six mouths fill when the clock tree
 builder's moves of the clock gates are legalized, and the tree stage now
-puts the gates back first; in run 5h's tree that kept the mouths as
-placed but cost setup (-87.9 ps against -48.8 ps after the tree), and it
-has not yet reached a global or detailed route (run `top_seventh_pass`). The top is not
+holds the gates in place while the tree is built; run 5i's tree kept the
+mouths as placed at setup -63.3 ps and hold +2.8 ps (run 5f: -48.8 ps and
+-0.5 ps), and it has not yet reached a global or detailed route (run
+`top_seventh_pass`). The top is not
 signed off at the current
 flow (see the table and
 `signoff/pending`). RTL freeze is declared, with the outline of 583.2 x
