@@ -197,7 +197,12 @@ set grid_strap_offset 5.4
 set grid_strap_keepout [expr {2.0 * $grid_strap_width + $grid_strap_spacing + 2.0}]
 
 # placement
-set place_density 0.60
+# At 0.60 the band's logic hugged the tile-link strips and the fence mouths
+# at 14 to 20 signal pins per um2 in 10 um bins after the tree (run 5i),
+# with the band's middle nearly empty; the detailed router's violations
+# stood where pins exceeded about 10 per um2. At 0.40 the fullest bins held
+# 13 after scan insertion (runs/top_eighth_pass.rst).
+set place_density 0.40
 set place_routability 0
 
 # Repair buffers on the north and south ports can land over a tile row, up
