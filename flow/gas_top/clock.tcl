@@ -25,6 +25,10 @@ set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
 
+# Make hold cells smaller where setup misses and hold has room to spare
+# (trim_hold_cells in flow/lib/hold_leftovers.tcl).
+set hold_trim 1
+
 # The SRAM clock pins are fed this far ahead of the registers of their bank
 # unit at the slow corner, for the SRAM inputs' 50 ps of hold. Hung 60 ps
 # ahead, they led by 66 to 97 ps on run 5d's global routes, where the bank

@@ -37,6 +37,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 step "repairing hold"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_trim] && $hold_trim} {
+    source flow/lib/hold_leftovers.tcl
+    trim_hold_cells $hold_margin $setup_margin $hold_cells
+}
 
 # Win back setup on the port paths that hold repair lengthened, by sizing
 # and Vt alone, so that no hold cell is taken out again.

@@ -155,6 +155,10 @@ if {[info exists hold_leftover_repair] && $hold_leftover_repair} {
     source flow/lib/hold_leftovers.tcl
     repair_hold_leftovers $eco_hold_margin $eco_setup_margin $hold_cells
 }
+if {[info exists hold_trim] && $hold_trim} {
+    source flow/lib/hold_leftovers.tcl
+    trim_hold_cells $eco_hold_margin $eco_setup_margin $hold_cells
+}
 if {$eco_setup_method eq "vt"} {
     step "swapped [swap_vt max faster 0 $eco_hold_margin] cells for setup after hold"
 } else {

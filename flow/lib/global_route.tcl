@@ -44,6 +44,10 @@ if {![info exists route_repair_global] || $route_repair_global} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$removal
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    if {[info exists hold_trim] && $hold_trim} {
+        source flow/lib/hold_leftovers.tcl
+        trim_hold_cells $hold_margin $setup_margin $hold_cells
+    }
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
     set_placement_padding -global -left $place_padding -right $place_padding
     detailed_placement {*}$legalize_options

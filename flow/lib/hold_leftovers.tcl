@@ -84,3 +84,40 @@ proc endpoint_hold_slack {pin_name} {
     set path [find_timing_paths -path_delay min -corner $::hold_corner -to [get_pins $pin_name]]
     return [get_property $path slack]
 }
+
+# Hold cells that hold repair left on failing setup paths
+#
+# repair_timing -hold inserts one kind of delay cell, the one with the most
+# delay for its area (HB4), so an endpoint that needs a little more than one
+# cell's delay at the fast corner gets two, and the slow corner pays about
+# 2.6 times that delay. On run 5j's tree stage the top's forward_in paths
+# kept two HB4 cells each, with 70.3 ps of hold slack at the fast corner and
+# -58.6 ps of setup slack at the slow one (runs/top_eighth_pass.rst). Each
+# hold cell whose output has less setup slack than the margin is made
+# smaller, one size at a time, while every path through it keeps the hold
+# margin. The cells are listed least delay first; slacks are in ps.
+proc trim_hold_cells {hold_margin setup_margin cells} {
+    set tried 0
+    set trimmed 0
+    set steps 0
+    foreach cell [get_cells -quiet hold*] {
+        set master [get_property $cell ref_name]
+        set index [lsearch -exact $cells $master]
+        if {$index <= 0} continue
+        set out [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $out slack_max] >= $setup_margin} continue
+        incr tried
+        set chosen $master
+        for {set i [expr {$index - 1}]} {$i >= 0} {incr i -1} {
+            replace_cell $cell [lindex $cells $i]
+            if {[get_property $out slack_min] < $hold_margin} {
+                replace_cell $cell $chosen
+                break
+            }
+            set chosen [lindex $cells $i]
+            incr steps
+        }
+        if {$chosen ne $master} { incr trimmed }
+    }
+    step "trimmed $trimmed of $tried hold cells on paths under the setup margin, by $steps sizes in all"
+}
