@@ -50,22 +50,22 @@ pdn: floorplan
 
 place: pdn
 	@$(call flow_stamp,4_place) $(flow_build)/3_pdn.odb $(flow_setup) $(flow_sdc) \
-		flow/lib/place.tcl $(wildcard flow/$(LEVEL)/place.tcl) -- \
+		flow/lib/place.tcl flow/lib/fences.tcl $(wildcard flow/$(LEVEL)/place.tcl) -- \
 		"$(call flow_openroad,4_place,place)"
 
 scan: place
 	@$(call flow_stamp,4_scan) $(flow_build)/4_place.odb $(flow_setup) $(flow_sdc) \
-		flow/lib/scan.tcl flow/$(LEVEL)/scan.tcl -- \
+		flow/lib/scan.tcl flow/lib/fences.tcl flow/$(LEVEL)/scan.tcl -- \
 		"$(call flow_openroad,4_scan,scan)"
 
 cts: scan
 	@$(call flow_stamp,5_cts) $(flow_build)/4_scan.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
-		flow/lib/cts.tcl flow/lib/clock_report.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl -- \
+		flow/lib/cts.tcl flow/lib/fences.tcl flow/lib/hold_leftovers.tcl flow/lib/clock_report.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl -- \
 		"$(call flow_openroad,5_cts,cts)"
 
 grt: cts
 	@$(call flow_stamp,5_grt) $(flow_build)/5_cts.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
-		flow/lib/global_route.tcl flow/lib/hold_leftovers.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl -- \
+		flow/lib/global_route.tcl flow/lib/fences.tcl flow/lib/hold_leftovers.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl -- \
 		"$(call flow_openroad,5_grt,global_route)"
 
 route: grt
@@ -76,7 +76,7 @@ route: grt
 # timing repair on the routed database, and routing of what it changed
 eco: route
 	@$(call flow_stamp,5_eco) $(flow_build)/5_route.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
-		flow/lib/eco.tcl flow/lib/slew_drivers.tcl flow/lib/routed.tcl flow/lib/extract.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl \
+		flow/lib/eco.tcl flow/lib/fences.tcl flow/lib/hold_leftovers.tcl flow/lib/slew_drivers.tcl flow/lib/routed.tcl flow/lib/extract.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl \
 		$(wildcard flow/$(LEVEL)/eco.tcl) -- \
 		"$(flow_env) FLOW_EXTRACT_STAGE=5_route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 		-log $(flow_build)/logs/5_route_extract.log flow/lib/extract.tcl && $(call flow_openroad,5_eco,eco)"

@@ -303,7 +303,7 @@ proc best_tap {name error pad} {
 proc tune_chains {names} {
     for {set round 0} {1} {incr round} {
         if {$round} {
-            detailed_placement {*}$::legalize_options
+            legalize_in_fences
         }
         estimate_parasitics -placement
         set arrivals [register_arrivals]
@@ -632,7 +632,7 @@ proc compact_leaves {max_span_um} {
     }
     step "dealt out again the registers of $regrouped leaf groups wider than $max_span_um um: $moved registers moved, $added leaves added, $branched parent buffers added"
     global_connect
-    detailed_placement {*}$::legalize_options
+    legalize_in_fences
 }
 
 proc after_clock_tree {} {
@@ -663,7 +663,7 @@ proc after_clock_tree {} {
         start_chain $name $pin [clock_chain $pin $name $port_x $port_y] $macro_net
         lappend tiles $name
     }
-    detailed_placement {*}$::legalize_options
+    legalize_in_fences
     estimate_parasitics -placement
 
     # Delay the whole tree a stage at a time until the farthest tile can

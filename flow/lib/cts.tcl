@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/lib/common.tcl
+source flow/lib/fences.tcl
 open_stage 4_scan
 source flow/$level/clock.tcl
 source flow/lib/clock_report.tcl
@@ -20,7 +21,7 @@ if {[info procs after_clock_tree] ne ""} {
     after_clock_tree
 }
 set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement {*}$legalize_options
+legalize_in_fences
 
 # Read the constraints again with the tree built and its wires estimated,
 # so that the port delays count from the registers' mean clock arrival.
@@ -46,11 +47,21 @@ if {[info exists hold_trim] && $hold_trim} {
 # and Vt alone, so that no hold cell is taken out again.
 step "repairing setup after hold"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
-detailed_placement {*}$legalize_options
+legalize_in_fences
 check_placement -verbose
 global_connect
 check_supplies
 estimate_parasitics -placement
+
+# Trim again on the legalized cells' parasitics, since the resizer's view
+# after its hold repair does not hold what legalization costs: in run 5k's
+# tree stage it saw no setup miss, and the stage ended at -58.8 ps.
+if {[info exists hold_trim] && $hold_trim} {
+    trim_hold_cells $hold_margin $setup_margin $hold_cells
+    legalize_in_fences
+    check_placement -verbose
+    estimate_parasitics -placement
+}
 
 # report
 report_stage_timing 5_cts

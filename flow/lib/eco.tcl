@@ -3,6 +3,7 @@
 # Repair the last setup and hold misses on extracted parasitics, then
 # reroute only the nets whose pins changed or moved.
 source flow/lib/common.tcl
+source flow/lib/fences.tcl
 source flow/lib/routed.tcl
 set ::clock_tree_built 1
 open_routed_stage 5_route $build/5_route.spef
@@ -164,7 +165,7 @@ if {$eco_setup_method eq "vt"} {
 } else {
     repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp
 }
-detailed_placement {*}$legalize_options
+legalize_in_fences
 check_placement -verbose
 
 # Destroy the wires of every net on a new, resized or moved cell, so that

@@ -1,6 +1,7 @@
 # Global routing
 
 source flow/lib/common.tcl
+source flow/lib/fences.tcl
 set ::clock_tree_built 1
 open_stage 5_cts
 source flow/$level/clock.tcl
@@ -50,13 +51,13 @@ if {![info exists route_repair_global] || $route_repair_global} {
     }
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
     set_placement_padding -global -left $place_padding -right $place_padding
-    detailed_placement {*}$legalize_options
+    legalize_in_fences
     if {[info exists hold_leftover_repair] && $hold_leftover_repair} {
         step "repairing the hold endpoints that repair_timing left"
         source flow/lib/hold_leftovers.tcl
         set leftover_margin [expr {[info exists hold_leftover_margin] ? $hold_leftover_margin : $hold_margin}]
         repair_hold_leftovers $leftover_margin $setup_margin $hold_cells
-        detailed_placement {*}$legalize_options
+        legalize_in_fences
     }
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_repaired.rpt
@@ -75,8 +76,11 @@ if {![info exists route_repair_global] || $route_repair_global} {
         step [format "setup round %d of %d on the routed repair: WNS %.1f ps" $round $rounds $wns]
         if {$wns >= 0.0} break
         global_route -start_incremental
+        if {[info exists hold_trim] && $hold_trim} {
+            trim_hold_cells $hold_margin $setup_margin $hold_cells
+        }
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-        detailed_placement {*}$legalize_options
+        legalize_in_fences
         global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_round_$round.rpt
     }
     if {[info exists route_again_after_repair] && $route_again_after_repair} {

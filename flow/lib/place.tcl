@@ -66,22 +66,8 @@ if {[info procs before_legalization] ne ""} {
 
 # The legalizer places no cell outside a fence's group inside the fence, so
 # let every cell that placement and repair left in a fence join its group.
-set joined 0
-foreach region [[ord::get_db_block] getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-            if {[$inst getPlacementStatus] ne "PLACED"} continue
-            lassign [$inst getLocation] x y
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $group addInst $inst
-                incr joined
-            }
-        }
-    }
-}
-step "added $joined placed cells to the fences that hold them"
+source flow/lib/fences.tcl
+step "added [join_fences] placed cells to the fences that hold them"
 
 # legalize
 step "detailed placement"

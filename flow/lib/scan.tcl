@@ -1,6 +1,7 @@
 # Scan chains
 
 source flow/lib/common.tcl
+source flow/lib/fences.tcl
 open_stage 4_place
 source flow/$level/scan.tcl
 set block [ord::get_db_block]
@@ -133,7 +134,7 @@ stitch_chains $flops
 # legalize the wider flops and connect their supplies
 step "legalizing"
 set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement {*}$legalize_options
+legalize_in_fences
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -205,7 +206,7 @@ step "scan_en tree of $leaves nets, at most $widest loads a net"
 estimate_parasitics -placement
 step "repairing setup"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
-detailed_placement {*}$legalize_options
+legalize_in_fences
 check_placement -verbose
 global_connect
 check_supplies
