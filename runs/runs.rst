@@ -424,3 +424,35 @@ included, and the die.
      - not routed
      - not routed
      - 65,356 cells, 583.20 x 291.60 µm
+   * - :doc:`top_eighth_pass` (run 5i)
+     - run 5i's whole global route stage, run again from its tree database; then detailed routing, stopped after iteration 1
+     - -6.8
+     - -11.9
+     - -15.4
+     - 0
+     - 49,238 after iteration 0 of the detailed route, 21,946 after iteration 1
+     - 66,190 cells, 583.20 x 291.60 µm
+   * - :doc:`top_eighth_pass` (run 5j)
+     - run 5i's flow placed at density 0.40, clock tree stage (stopped in its global route)
+     - -58.6 (after the tree)
+     - -5,511.1
+     - -0.7
+     - not routed
+     - not routed
+     - 64,746 cells, 583.20 x 291.60 µm
+   * - :doc:`top_eighth_pass` (run 5k)
+     - run 5j's flow with the hold cells trimmed after the hold repair, clock tree stage (stopped in its global route)
+     - -58.8 (after the tree)
+     - -5,526.9
+     - -0.9
+     - not routed
+     - not routed
+     - 64,810 cells, 583.20 x 291.60 µm
+   * - :doc:`top_eighth_pass` (run 5l)
+     - run 5k's flow with new cells joining their fences before each legalization, whole global route stage; then detailed routing, running at the record
+     - +2.4
+     - 0.0
+     - +2.4
+     - 0
+     - in iteration 0 of the detailed route at the record
+     - 65,522 cells, 583.20 x 291.60 µm
