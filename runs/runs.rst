@@ -454,5 +454,5 @@ included, and the die.
      - 0.0
      - +2.4
      - 0
-     - in iteration 0 of the detailed route at the record
+     - 31,787 after iteration 0 of the detailed route (38 min)
      - 65,522 cells, 583.20 x 291.60 µm

@@ -455,20 +455,63 @@ hold and clock cells now stay.
 Detailed route of run 5l
 ------------------------
 
-Run 5l's stage database was routed in detail from 15:28; it was in its
-first iteration when this record was written.
+Run 5l's stage database (setup +2.4 ps, hold +2.4 ps, no overflow) was
+routed in detail from 15:28:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31787.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0    484      0    855      0    181      0    240      0
+   EOL                  0      0   1115      0    405      0    457      0     86      0     93      0     31
+   Metal Spacing       32      0    566      0   3494      0    972      0    361      0    662      0    115
+   Recheck              9      0   2182      0   1670      0    997      0    370      0     91      0     16
+   Short                0      1   2687     91    996     36   1148     65    773      9    663     19     84
+   eolKeepOut           0      0   5334      0   1303      0   2270      0    352      0    364      0    107
+   [INFO DRT-0267] cpu time = 04:42:11, elapsed time = 00:38:24, memory = 22357.04 (MB), peak = 24696.64 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after iteration 0
+     - Clean run
+     - Run 5d
+     - Run 5i
+     - Run 5l
+   * - Violations
+     - 26,927 (19 min)
+     - 60,441 (62 min)
+     - 49,238 (60 min)
+     - 31,787 (38 min)
+   * - Wire, all layers (um)
+     - not in the record
+     - not in the record
+     - 2,352,368
+     - 2,121,221
+   * - M6 / M7 wire (um)
+     - 333,666 / 181,747
+     - 535,169 / 303,209
+     - 517,127 / 275,323
+     - 465,820 / 183,320
+
+The router writes no report for iteration 0, so these violations are not
+yet placed; its later iterations were running when this record was
+written.
 
 Not done
 --------
 
 * No top has been routed in detail to the end; run 5l's detailed route was
-  running when this record was written, and its later iterations, the
+  in iteration 1 when this record was written, and its later iterations, the
   ECO, the Vt recovery and the sign-off run on it are not part of it. So
   the north ports' detailed routes (C2), the crossbar and load wires (C3,
   C4), hold and the clocks on detailed routes (C5, C6) and the grid (C7)
   are still not measured on a routed top.
 * Run 5l's hold of +2.4 ps at global route is under the repair's 5 ps
-  margin; which endpoints hold it was not read.
+  margin; the stage's report of ten hold paths puts the edge stream's
+  ports into ``beat_data`` at +2.4 to +4.1 ps (read from the report, the
+  paths' delays not read further).
 * The band's pin density was judged in 10 um bins of signal pins; the
   detailed router's violations on run 5l are not yet binned.
 * The resizer's RSZ-0032 line reads far fewer hold cells than the
