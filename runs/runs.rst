@@ -449,10 +449,10 @@ included, and the die.
      - not routed
      - 64,810 cells, 583.20 x 291.60 µm
    * - :doc:`top_eighth_pass` (run 5l)
-     - run 5k's flow with new cells joining their fences before each legalization, whole global route stage; then detailed routing, running at the record
+     - run 5k's flow with new cells joining their fences before each legalization, whole global route stage; then detailed routing, in iteration 2 at the record
      - +2.4
      - 0.0
      - +2.4
      - 0
-     - 31,787 after iteration 0 of the detailed route (38 min)
+     - 31,787 after iteration 0 of the detailed route (38 min), 8,505 after iteration 1 (53 min)
      - 65,522 cells, 583.20 x 291.60 µm

@@ -495,15 +495,36 @@ routed in detail from 15:28:
      - 517,127 / 275,323
      - 465,820 / 183,320
 
-The router writes no report for iteration 0, so these violations are not
-yet placed; its later iterations were running when this record was
-written.
+Iteration 1 left 8,505 violations in 53 minutes (run 5i: 21,946 in 72;
+the clean run: 7,286 after iteration 2):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8505.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    244      0    320      0     43      0     60      0
+   EOL                  0    306      0    155      0    195      0     17      0      6      0      0
+   Metal Spacing       19    142      0   1903      0    318      0     55      0     89      0      7
+   Recheck              3    266      0    231      0     31      0      0      0      0      0      0
+   Short                0    466     20    390      4    332      3     29      2     50      0      2
+   eolKeepOut           0   1278      0    505      0    891      0     90      0     33      0      0
+   [INFO DRT-0267] cpu time = 06:35:37, elapsed time = 00:53:04, memory = 22379.40 (MB), peak = 25403.86 (MB)
+
+Binned as before, its report of iteration 1 puts 4,691 in the band between
+the SRAM rows (run 5i: 19,462), 3,543 in the bank units' fences (2,007),
+191 in the channels between the SRAMs and the tiles, 49 at or over an
+SRAM and 31 at or over a tile; 2,504 involve VDD or VSS, 1,825 of them on
+M3, and 1,733 are metal spacing. The fullest 20 um bins hold 528
+((320, 160)), 504 ((340, 160)) and 444 ((240, 160)), against 3,948 and
+2,022 in run 5i. The fences, which now keep the hold and clock cells,
+hold more than in run 5i. Its later iterations were running when this
+record was written.
 
 Not done
 --------
 
 * No top has been routed in detail to the end; run 5l's detailed route was
-  in iteration 1 when this record was written, and its later iterations, the
+  in iteration 2 when this record was written, and its later iterations, the
   ECO, the Vt recovery and the sign-off run on it are not part of it. So
   the north ports' detailed routes (C2), the crossbar and load wires (C3,
   C4), hold and the clocks on detailed routes (C5, C6) and the grid (C7)
@@ -513,7 +534,8 @@ Not done
   ports into ``beat_data`` at +2.4 to +4.1 ps (read from the report, the
   paths' delays not read further).
 * The band's pin density was judged in 10 um bins of signal pins; the
-  detailed router's violations on run 5l are not yet binned.
+  3,543 violations in the fences of run 5l were not read to their places
+  within the fences.
 * The resizer's RSZ-0032 line reads far fewer hold cells than the
   databases hold (381 and 27 against 4,326 and 4,686); why was not read.
 * The loss of 10 ps in the legalization after the trim in the probe on run

@@ -80,8 +80,9 @@ paths out of the pass-through's fence), run 5l's clock tree stage ended at
 +7.2 ps of setup and +4.7 ps of hold, and its global route stage at
 +2.4 ps and +2.4 ps with no overflow, the first top global route that
 meets setup and hold; its detailed route left 31,787 violations after its
-first iteration, in 38 minutes (run 5i: 49,238 in 60), and was still
-running at this landing (run `top_eighth_pass`). The top is not
+first iteration, in 38 minutes (run 5i: 49,238 in 60), and 8,505 after its
+second (run 5i: 21,946), and was still running at this landing (run
+`top_eighth_pass`). The top is not
 signed off at the current
 flow (see the table and
 `signoff/pending`). RTL freeze is declared, with the outline of 583.2 x
