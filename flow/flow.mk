@@ -77,7 +77,7 @@ route: grt
 eco: route
 	@$(call flow_stamp,5_eco) $(flow_build)/5_route.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
 		flow/lib/eco.tcl flow/lib/fences.tcl flow/lib/hold_leftovers.tcl flow/lib/slew_drivers.tcl flow/lib/routed.tcl flow/lib/extract.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl \
-		$(wildcard flow/$(LEVEL)/eco.tcl) -- \
+		$(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/detail_route.tcl) -- \
 		"$(flow_env) FLOW_EXTRACT_STAGE=5_route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 		-log $(flow_build)/logs/5_route_extract.log flow/lib/extract.tcl && $(call flow_openroad,5_eco,eco)"
 

@@ -192,11 +192,22 @@ check_supplies
 # not touched (DRT-1231). Destroy the wires on that pin's cell and route
 # again, a few times at most.
 # The detailed router takes the signal layers alone, without the global
-# router's closed top layer.
+# router's closed top layer. It stops after the level's last iteration of
+# the route stage, as that stage does: left to its default of 64 it could
+# go on for hours on the violations that the route stage left, where the
+# first full pass stood between 240 and 340 violations at about 3 minutes
+# an iteration.
+set eco_detail_options {}
+if {[file exists flow/$level/detail_route.tcl]} {
+    source flow/$level/detail_route.tcl
+}
+if {[info exists route_detail_end_iteration]} {
+    lappend eco_detail_options -droute_end_iter $route_detail_end_iteration
+}
 for {set attempt 1} {1} {incr attempt} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$eco_detail_options} message]
     set printed [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $printed -> blocked pin]} {
