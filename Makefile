@@ -48,6 +48,10 @@ ci-top: ci-tile
 # fails: each leaves its exit status in build/signoff/steps, and the target
 # fails if any step did.
 SIGNOFF_THREADS ?= 8
+# The top's detailed route starts about 80 minutes into the top's stages,
+# when the tile's sign-off run (about 11 minutes) has ended, and it and the
+# ECO run alone, so they take all but one of the machine's 15 cores.
+SIGNOFF_TOP_ROUTE_THREADS ?= 14
 SIGNOFF_JOBS ?= 3
 signoff_steps = build/signoff/steps
 signoff_flow = $(MAKE) --no-print-directory -j 1 THREADS=$(SIGNOFF_THREADS)
@@ -77,7 +81,7 @@ signoff-tile-run: signoff-tile-layout
 signoff-top-place: signoff-tile-layout
 	$(call signoff_step,top-place,$(signoff_flow) gas_top-scan)
 signoff-top-layout: signoff-top-place
-	$(call signoff_step,top-layout,$(signoff_flow) gas_top-finish gas_top-picture-routed)
+	$(call signoff_step,top-layout,$(signoff_flow) FLOW_ROUTE_THREADS=$(SIGNOFF_TOP_ROUTE_THREADS) gas_top-finish gas_top-picture-routed)
 signoff-top-run: signoff-top-layout signoff-tile-run
 	$(call signoff_step,top-run,signoff run signoff/gas_top.toml)
 
@@ -96,7 +100,7 @@ signoff-tile:
 	signoff run signoff/gas_tile.toml
 
 signoff-top:
-	$(MAKE) --no-print-directory gas_top-finish gas_top-picture-routed THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory gas_top-finish gas_top-picture-routed THREADS=$(SIGNOFF_THREADS) FLOW_ROUTE_THREADS=$(SIGNOFF_TOP_ROUTE_THREADS)
 	signoff run signoff/gas_top.toml
 
 # Own scripts for what the sign-off command does not measure, on the final

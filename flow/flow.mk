@@ -3,6 +3,11 @@
 LEVEL ?= gas_tile
 FLOW_LEVELS ?= gas_tile gas_top
 FLOW_THREADS ?= $(or $(THREADS),4)
+# The detailed route is the longest stage, and the top's runs alone on the
+# machine, so it may take more threads than the other stages; so may the
+# ECO, which routes the whole design in detail again. The count goes into
+# those two stages' stamps only: the stages before them keep theirs.
+FLOW_ROUTE_THREADS ?= $(FLOW_THREADS)
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -24,9 +29,9 @@ flow_env = LEVEL=$(LEVEL) FLOW_BUILD=$(flow_build) FLOW_THREADS=$(FLOW_THREADS)
 # differs from the one stamped at its last good run. Dates are not used.
 # The RTL's file names count, but not the rest of the design's JSON, whose
 # bench settings don't reach the layout.
-flow_stamp = FLOW_STAMP_SETTINGS="$(LEVEL) $(FLOW_THREADS) $(flow_rtl) $$($(OPENROAD) -version) $$($(YOSYS) -V)" \
+flow_stamp = FLOW_STAMP_SETTINGS="$(LEVEL) $(or $(3),$(FLOW_THREADS)) $(flow_rtl) $$($(OPENROAD) -version) $$($(YOSYS) -V)" \
 	flow/lib/stamp.sh $(flow_build)/stamps/$(1) $(flow_build)/$(or $(2),$(1).odb)
-flow_openroad = $(flow_env) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+flow_openroad = $(flow_env) FLOW_THREADS=$(or $(3),$(FLOW_THREADS)) $(OPENROAD) -exit -no_init -threads $(or $(3),$(FLOW_THREADS)) \
 	-log $(flow_build)/logs/$(1).log flow/lib/$(2).tcl
 
 .PHONY: synth floorplan pdn place scan cts grt route eco vt finish views congestion check-floorplan early picture picture-routed flow-clean
@@ -69,17 +74,17 @@ grt: cts
 		"$(call flow_openroad,5_grt,global_route)"
 
 route: grt
-	@$(call flow_stamp,5_route) $(flow_build)/5_grt.odb $(flow_setup) flow/lib/route.tcl \
+	@$(call flow_stamp,5_route,,$(FLOW_ROUTE_THREADS)) $(flow_build)/5_grt.odb $(flow_setup) flow/lib/route.tcl \
 		$(wildcard flow/$(LEVEL)/detail_route.tcl) -- \
-		"$(call flow_openroad,5_route,route)"
+		"$(call flow_openroad,5_route,route,$(FLOW_ROUTE_THREADS))"
 
 # timing repair on the routed database, and routing of what it changed
 eco: route
-	@$(call flow_stamp,5_eco) $(flow_build)/5_route.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
+	@$(call flow_stamp,5_eco,,$(FLOW_ROUTE_THREADS)) $(flow_build)/5_route.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
 		flow/lib/eco.tcl flow/lib/fences.tcl flow/lib/hold_leftovers.tcl flow/lib/slew_drivers.tcl flow/lib/routed.tcl flow/lib/extract.tcl flow/lib/clock_leaves.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl \
 		$(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/detail_route.tcl) -- \
 		"$(flow_env) FLOW_EXTRACT_STAGE=5_route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
-		-log $(flow_build)/logs/5_route_extract.log flow/lib/extract.tcl && $(call flow_openroad,5_eco,eco)"
+		-log $(flow_build)/logs/5_route_extract.log flow/lib/extract.tcl && $(call flow_openroad,5_eco,eco,$(FLOW_ROUTE_THREADS))"
 
 # Slower Vt on cells with slack, by swapping masters on the routed
 # database, so nothing is routed again. The parasitics of the ECO's

@@ -151,7 +151,9 @@ Other targets:
 
 Every flow stage reruns when the content of its inputs or the thread count
 changes. Give the same `THREADS` to every make of one build, or the stages
-rebuild from synthesis.
+rebuild from synthesis. The detailed route and ECO stages take `FLOW_ROUTE_THREADS`
+(`THREADS` unless given), which counts in their stamps alone; `make
+signoff` routes the top at 14 threads and the tile at 8.
 
 The repository needs these installed tools: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
