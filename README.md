@@ -159,7 +159,9 @@ The repository needs these installed tools: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and
 OpenSTA, Yosys, SymbiYosys with Yices 2, Verilator, Icarus Verilog, Python 3
 and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`. `build/` holds every
+`$FLOW_HOME/platforms/asap7`; the layout pictures, which `make signoff`
+draws, need `xvfb-run` from Debian's `xvfb` package (`apt-get install
+xvfb`). `build/` holds every
 product and is never committed.
 
 ## Documents
