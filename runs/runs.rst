@@ -456,3 +456,11 @@ included, and the die.
      - 0
      - 31,787 after iteration 0 of the detailed route (38 min), 8,505 after iteration 1 (53 min)
      - 65,522 cells, 583.20 x 291.60 µm
+   * - :doc:`top_ninth_pass` (run 5m)
+     - run 5l's flow rebuilt from synthesis on a new machine, whole global route stage; its detailed route stopped before iteration 0, since it could not end in the session
+     - +3.3
+     - 0.0
+     - +2.1
+     - 0
+     - not routed in detail
+     - 65,406 cells, 583.20 x 291.60 µm

@@ -81,8 +81,14 @@ paths out of the pass-through's fence), run 5l's clock tree stage ended at
 +2.4 ps and +2.4 ps with no overflow, the first top global route that
 meets setup and hold; its detailed route left 31,787 violations after its
 first iteration, in 38 minutes (run 5i: 49,238 in 60), and 8,505 after its
-second (run 5i: 21,946), and was still running at this landing (run
-`top_eighth_pass`). The top is not
+second (run 5i: 21,946), and was lost, as was its rerun, with the sessions
+that ran them (run `top_eighth_pass`). Rebuilt from synthesis on a machine
+where the tile's detailed route ran 2.5 times as long, the same flow (run
+5m) closed its global route stage at +3.3 ps and +2.1 ps with no overflow;
+its detailed route could not end inside a session there, and a second
+detailed route on a saved database repeats the early iterations instead of
+going on, so the route cannot be split across sessions (run
+`top_ninth_pass`). The top is not
 signed off at the current
 flow (see the table and
 `signoff/pending`). RTL freeze is declared, with the outline of 583.2 x
@@ -93,7 +99,7 @@ flow (see the table and
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty, hold at FF | sign-off at main's flow (run E): setup +5.1 ps, hold +7.9 ps; in the clean run +7.1 ps and +0.9 ps | runs/tile_scan_enable.rst, runs/make_signoff_clean.rst |
-| Core clock, top | as the tile | sign-off: setup -5.706 ns and hold -297.4 ps at SS on the scan links between the clocks, which the func constraints time in that run; with the later func false paths on the same build (`--only slack`): setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF; the second pass, not yet routed in detail: setup -393.3 ps and hold -67.6 ps on its repaired global routes, with no overflow; the third pass after its clock tree: setup -45.7 ps, hold +0.9 ps, with no global route free of overflow; run 4a on its global routes with no overflow: setup -260.9 ps and hold -183.8 ps before repair, -767.3 ps and -112.4 ps after it; run 4e after its whole global route stage: -466.6 ps and -180.4 ps, and its repaired netlist routed again resistance-aware in a probe: -85.0 ps and -9.5 ps; run 5b on its first global route, before repair: -96.1 ps and -21.5 ps; run 5d after its whole global route stage: -77.5 ps and -1.6 ps; run 5f after its whole global route stage: -28.5 ps and -5.3 ps; run 5i after its whole global route stage: -6.8 ps and -15.4 ps; run 5l after its whole global route stage: +2.4 ps and +2.4 ps, not yet routed in detail to the end | runs/make_signoff_clean.rst, runs/top_second_pass.rst, runs/top_third_pass.rst, runs/top_fourth_pass.rst, runs/top_fifth_pass.rst, runs/top_sixth_pass.rst, runs/top_seventh_pass.rst, runs/top_eighth_pass.rst |
+| Core clock, top | as the tile | sign-off: setup -5.706 ns and hold -297.4 ps at SS on the scan links between the clocks, which the func constraints time in that run; with the later func false paths on the same build (`--only slack`): setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF; the second pass, not yet routed in detail: setup -393.3 ps and hold -67.6 ps on its repaired global routes, with no overflow; the third pass after its clock tree: setup -45.7 ps, hold +0.9 ps, with no global route free of overflow; run 4a on its global routes with no overflow: setup -260.9 ps and hold -183.8 ps before repair, -767.3 ps and -112.4 ps after it; run 4e after its whole global route stage: -466.6 ps and -180.4 ps, and its repaired netlist routed again resistance-aware in a probe: -85.0 ps and -9.5 ps; run 5b on its first global route, before repair: -96.1 ps and -21.5 ps; run 5d after its whole global route stage: -77.5 ps and -1.6 ps; run 5f after its whole global route stage: -28.5 ps and -5.3 ps; run 5i after its whole global route stage: -6.8 ps and -15.4 ps; run 5l after its whole global route stage: +2.4 ps and +2.4 ps, and run 5m (the same flow on another machine): +3.3 ps and +2.1 ps, neither routed in detail to the end | runs/make_signoff_clean.rst, runs/top_second_pass.rst, runs/top_third_pass.rst, runs/top_fourth_pass.rst, runs/top_fifth_pass.rst, runs/top_sixth_pass.rst, runs/top_seventh_pass.rst, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
 | Sustained throughput | at least 9 edges per cycle | with the feeder's window of four beats, 9.466 to 9.754 edges per cycle at return depth 8 over ten more graphs of the workload's distribution and 9.666 on the bench's graph (`make throughput` passes); before it, the in-order feeder gave 8.872 to 9.158 and two graphs fell below 9 | signoff bench check (`+test=workload`), runs/throughput_graphs.rst |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
 | Coverage | 90% of lines and branches | top 100% of lines (721), 99.32% of branches (292 of 294); tile 100% of both | signoff coverage check |
