@@ -91,7 +91,7 @@ eco: route
 # database are extracted in a session of their own.
 vt: eco
 	@$(call flow_stamp,5_vt) $(flow_build)/5_eco.odb $(flow_tile_timing_$(LEVEL)) $(flow_setup) $(flow_sdc) \
-		flow/lib/vt_recovery.tcl flow/lib/slew_drivers.tcl flow/lib/extract.tcl flow/$(LEVEL)/vt.tcl -- \
+		flow/lib/vt_recovery.tcl flow/lib/slew_drivers.tcl flow/lib/extract.tcl flow/$(LEVEL)/eco.tcl -- \
 		"$(flow_env) FLOW_EXTRACT_STAGE=5_eco $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
 		-log $(flow_build)/logs/5_eco_extract.log flow/lib/extract.tcl && $(call flow_openroad,5_vt,vt_recovery)"
 

@@ -38,16 +38,6 @@ set hold_buffer_percent 40
 set hold_leftover_repair 1
 set hold_leftover_margin 10
 
-# The ECO on the routed tile repairs to a few ps past zero, for the small
-# differences between the flow's extraction and sign-off's. It swaps Vt
-# on the failing paths and leaves the wires alone, since its detailed route
-# after resizing and new buffers stopped twice on a scan enable pin without
-# an access point (DRT-1231) next to the cells that it changed.
-set eco_method vt
-# Sign-off read the worst setup path 2.8 ps worse than the flow did.
-set eco_setup_margin 5
-set eco_hold_margin 3
-
 # Give each leaf of port registers that arrives more than 25 ps before the
 # mean one more clock buffer. At return depth 9, on the frozen outline, the
 # tree put the port registers within 45.3 ps of the mean, and after routing

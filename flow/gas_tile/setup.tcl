@@ -6,7 +6,6 @@ set design gas_tile
 set vt_list {LVT RVT SLVT}
 set corners {slow fast}
 set timing_corner slow
-set hold_corner fast
 
 # synthesis
 set synth_blackboxes {}

@@ -749,16 +749,18 @@ proc after_clock_tree {} {
     step [format "hung %d SRAM clock pins %+.1f to %+.1f ps from %.0f ps ahead of their bank units, with %d delay buffers in the chains" \
         [llength $sram_errors] [tcl::mathfunc::min {*}$sram_errors] [tcl::mathfunc::max {*}$sram_errors] $::sram_clock_lead_ps $delays]
 
-    # report the SRAM lead at the hold corner
-    set banks [bank_means [register_arrivals $::hold_corner]]
-    set leads {}
-    foreach name $srams {
-        set pin $::chain_pin($name)
-        regexp {^u_bank\\?\[([0-9]+)\\?\]\.} [[$pin getInst] getName] -> bank
-        lappend leads [expr {[dict get $banks $bank] - [clock_arrival_ps $pin $::hold_corner]}]
+    # report the SRAM lead at each corner
+    foreach corner $::corners {
+        set banks [bank_means [register_arrivals $corner]]
+        set leads {}
+        foreach name $srams {
+            set pin $::chain_pin($name)
+            regexp {^u_bank\\?\[([0-9]+)\\?\]\.} [[$pin getInst] getName] -> bank
+            lappend leads [expr {[dict get $banks $bank] - [clock_arrival_ps $pin $corner]}]
+        }
+        step [format "SRAM clock pins lead their bank units by %.1f to %.1f ps at %s" \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $corner]
     }
-    step [format "SRAM clock pins lead their bank units by %.1f to %.1f ps at %s" \
-        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $::hold_corner]
 }
 
 # Put one clock buffer between the driver of each early leaf net and its
@@ -914,8 +916,3 @@ proc tile_insertion_ps {} {
     }
     error "clock: no clock arrival report of the tile"
 }
-
-# ECO margins on the routed top, as in the tile
-set eco_method repair
-set eco_setup_margin 3
-set eco_hold_margin 3

@@ -84,11 +84,6 @@ foreach term [[ord::get_db_block] getBTerms] {
     }
 }
 
-# The first full pass fixes its last misses by Vt swaps alone, which need no
-# new route, since a resize-and-buffer ECO costs another detailed route of
-# the top.
-set eco_method vt
-
 # Close each tile's area on M2 to M6 to the global router, from 0.6 um inside
 # its inner edge, where its pins stand, out to the die's edge. In the first
 # full pass the router's guides ran along the tiles' edges inside their

@@ -7,7 +7,6 @@ set design gas_top
 set vt_list {LVT RVT SLVT}
 set corners {slow fast}
 set timing_corner slow
-set hold_corner fast
 
 # tile views
 # Take the tile's released views once they exist. Until then the top reads

@@ -140,14 +140,47 @@ proc save_stage {name} {
     file rename -force $::build/$name.odb.partial $::build/$name.odb
 }
 
-# Write the timing summary of a stage at the setup and hold corners.
+# Return the corners at which a side is judged: setup at the timing corner,
+# hold at every corner, since the top's clock spreads most at SS.
+proc side_corners {side} {
+    return [expr {$side eq "max" ? [list $::timing_corner] : $::corners}]
+}
+
+# Return the worst slack of a side over its corners.
+proc side_worst_slack {side} {
+    set worst 1e30
+    foreach corner [side_corners $side] {
+        set worst [expr {min($worst, [sta::worst_slack -$side -scene $corner])}]
+    }
+    return $worst
+}
+
+# Return the sum of a side's negative slack over its corners.
+proc side_total_slack {side} {
+    set total 0.0
+    foreach corner [side_corners $side] {
+        set total [expr {$total + [sta::total_negative_slack -$side -scene $corner]}]
+    }
+    return $total
+}
+
+# Format the hold WNS at each corner.
+proc format_hold_slack {} {
+    set parts {}
+    foreach corner $::corners {
+        lappend parts [format "%.1f ps (%s)" [sta::worst_slack -min -scene $corner] $corner]
+    }
+    return [join $parts ", "]
+}
+
+# Write the timing summary of a stage, setup at the timing corner and hold
+# at every corner.
 proc report_stage_timing {name} {
     set report $::build/reports/${name}_timing.txt
     set setup_wns [sta::worst_slack -max -scene $::timing_corner]
     set setup_tns [sta::total_negative_slack -max -scene $::timing_corner]
-    set hold_wns [sta::worst_slack -min -scene $::hold_corner]
-    set summary [format "%s setup WNS %.1f ps TNS %.1f ps (%s), hold WNS %.1f ps (%s)" \
-        $name $setup_wns $setup_tns $::timing_corner $hold_wns $::hold_corner]
+    set summary [format "%s setup WNS %.1f ps TNS %.1f ps (%s), hold WNS %s" \
+        $name $setup_wns $setup_tns $::timing_corner [format_hold_slack]]
     step $summary
     set out [open $report w]
     puts $out $summary
@@ -155,8 +188,10 @@ proc report_stage_timing {name} {
     close $out
     report_checks -path_delay max -scenes $::timing_corner -group_path_count 10 \
         -fields {fanout capacitance slew} -digits 1 > $report.paths
-    report_checks -path_delay min -scenes $::hold_corner -group_path_count 5 \
-        -digits 1 >> $report.paths
+    foreach corner $::corners {
+        report_checks -path_delay min -scenes $corner -group_path_count 5 \
+            -digits 1 >> $report.paths
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 

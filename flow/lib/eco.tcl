@@ -34,11 +34,11 @@ proc vt_variant {master direction} {
 }
 
 proc worst {side} {
-    return [sta::worst_slack -$side -scene [expr {$side eq "max" ? $::timing_corner : $::hold_corner}]]
+    return [side_worst_slack $side]
 }
 
 proc total {side} {
-    return [sta::total_negative_slack -$side -scene [expr {$side eq "max" ? $::timing_corner : $::hold_corner}]]
+    return [side_total_slack $side]
 }
 
 # Swap the cells on each path below the margin to another Vt of the same
@@ -47,12 +47,11 @@ proc total {side} {
 # wires stay as they are.
 proc swap_vt {side direction margin other_margin} {
     set other [expr {$side eq "max" ? "min" : "max"}]
-    set corner [expr {$side eq "max" ? $::timing_corner : $::hold_corner}]
     set swapped 0
     for {set round 0} {$round < $::eco_vt_rounds && [worst $side] < $margin} {incr round} {
         # Take the cells' names first, since a swap frees the paths found.
         set names {}
-        foreach end [find_timing_paths -path_delay $side -corner $corner -slack_max $margin \
+        foreach end [find_timing_paths -path_delay $side -scenes [side_corners $side] -slack_max $margin \
                 -group_path_count $::eco_vt_endpoints -endpoint_path_count 1] {
             foreach pin [[$end path] pins] {
                 set inst [$pin instance]

@@ -1,11 +1,12 @@
 # Hold endpoints left by repair_timing
 
-# Give each endpoint that repair_timing left under the hold margin one delay
-# cell in front of it, sized up while setup keeps its own margin. The
+# Give each endpoint that repair_timing left under the hold margin at any
+# corner one delay cell in front of it, sized up while setup keeps its own
+# margin. The
 # resizer leaves some port paths untouched (RSZ-0064), though the setup side
 # of these paths has room for a small delay cell.
 proc repair_hold_leftovers {hold_margin setup_margin cells} {
-    set paths [find_timing_paths -path_delay min -corner $::hold_corner \
+    set paths [find_timing_paths -path_delay min -scenes $::corners \
         -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin]
 
     # Take names and slacks first, since edits invalidate the paths found.
@@ -73,7 +74,7 @@ proc repair_hold_leftovers {hold_margin setup_margin cells} {
 }
 
 proc endpoint_setup_slack {pin} {
-    set path [find_timing_paths -path_delay max -corner $::timing_corner -to $pin]
+    set path [find_timing_paths -path_delay max -scenes $::timing_corner -to $pin]
     if {$path eq ""} {
         return 1e6
     }
@@ -81,8 +82,11 @@ proc endpoint_setup_slack {pin} {
 }
 
 proc endpoint_hold_slack {pin_name} {
-    set path [find_timing_paths -path_delay min -corner $::hold_corner -to [get_pins $pin_name]]
-    return [get_property $path slack]
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay min -scenes $::corners -to [get_pins $pin_name]] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
 }
 
 # Hold cells that hold repair left on failing setup paths

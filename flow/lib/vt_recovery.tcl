@@ -22,8 +22,8 @@ set vt_rounds 3
 set vt_mend_attempts 6
 set vt_tolerance 0.01
 
-# the level's margins
-source flow/$level/vt.tcl
+# Keep the ECO's margins.
+source flow/$level/eco.tcl
 set swap_list $build/5_vt_swaps.txt
 
 # Run each pass in a session of its own. The modes check the swaps again
@@ -149,8 +149,13 @@ foreach corner $corners {
 read_sdc constraints/$level/$mode.sdc
 set block [ord::get_db_block]
 
-# Setup is judged at the timing corner and hold at the hold corner.
-set sides [list max $timing_corner $vt_setup_margin min $hold_corner $vt_hold_margin]
+# Judge setup at the timing corner and hold at every corner.
+set sides {}
+foreach side {max min} {
+    foreach corner [side_corners $side] {
+        lappend sides $side $corner [expr {$side eq "max" ? $eco_setup_margin : $eco_hold_margin}]
+    }
+}
 
 proc figures {} {
     set found {}
@@ -161,9 +166,11 @@ proc figures {} {
 }
 
 proc format_figures {values} {
-    lassign $values setup_wns setup_tns hold_wns hold_tns
-    return [format "setup WNS %.1f ps TNS %.1f ps (%s), hold WNS %.1f ps TNS %.1f ps (%s)" \
-        $setup_wns $setup_tns $::timing_corner $hold_wns $hold_tns $::hold_corner]
+    set parts {}
+    foreach {side corner margin} $::sides {wns tns} $values {
+        lappend parts [format "%s WNS %.1f ps TNS %.1f ps (%s)" [dict get {max setup min hold} $side] $wns $tns $corner]
+    }
+    return [join $parts ", "]
 }
 
 # Return the worst path to every endpoint below the margin.
@@ -179,7 +186,7 @@ proc note_floors {} {
     array unset ::floor
     foreach {side corner margin} $::sides {
         foreach path_end [paths_below $side $corner $margin] {
-            set ::floor($side,[get_full_name [get_property $path_end endpoint]]) [get_property $path_end slack]
+            set ::floor($side,$corner,[get_full_name [get_property $path_end endpoint]]) [get_property $path_end slack]
         }
     }
 }
@@ -211,10 +218,10 @@ proc broken_paths {} {
         foreach path_end [paths_below $side $corner $margin] {
             set endpoint [get_full_name [get_property $path_end endpoint]]
             set slack [get_property $path_end slack]
-            set key $side,$endpoint
+            set key $side,$corner,$endpoint
             set floor [expr {[info exists ::floor($key)] ? min($margin, $::floor($key)) : $margin}]
             if {$slack >= $floor - $::vt_tolerance} continue
-            lappend broken [list $side $endpoint $slack $floor [path_neighbours $path_end]]
+            lappend broken [list $side/$corner $endpoint $slack $floor [path_neighbours $path_end]]
         }
     }
     return $broken
