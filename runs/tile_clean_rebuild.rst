@@ -35,8 +35,8 @@ arrival on the routed wires:
    flow: gas_tile:  203 s: swapped 17 cells for setup and 4 for hold
    flow: gas_tile:  204 s: 5_eco setup WNS 6.3 ps TNS 0.0 ps (slow), hold WNS 0.2 ps (fast)
 
-(before: ``5_eco_before`` -1.4 ps and -3.9 ps, ``5_eco`` +5.4 ps and
--1.4 ps). The sign-off run passed:
+(before: ``5_eco_before`` -1.4 ps and -3.9 ps at FF, ``5_eco`` +5.4 ps and
+-1.4 ps at FF). The sign-off run passed:
 
 .. code-block:: text
 

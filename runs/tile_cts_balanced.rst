@@ -79,7 +79,7 @@ were left short:
    * - Run
      - Setup WNS (ps)
      - TNS (ps)
-     - Hold (ps)
+     - Hold at FF (ps)
      - Cells
    * - first tree (reset not registered)
      - -144.3

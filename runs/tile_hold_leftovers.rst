@@ -3,7 +3,7 @@ gas_tile hold margin from the global routes
 
 The tile's hold margin at FF must survive flat timing, which reads hold
 inside a tile some picoseconds worse than the tile alone, so the tile keeps
-at least 5 ps in its own sign-off. The clean run kept +0.9 ps, and the ECOs
+at least 5 ps in its own sign-off. The clean run kept +0.9 ps at FF, and the ECOs
 with hold buffers on the routed tile failed (:doc:`tile_hold_margin`). The
 margin now comes from the global routes, before detailed routing. Both runs
 below are the depth-8 tile of main's RTL, built with ``make gas_tile-views
@@ -54,23 +54,23 @@ Runs
      - Run A: leftovers to 5 ps (commit 4fb3622)
      - Run B: leftovers to 10 ps (commit 08d8d58)
    * - Global routes before repair
-     - setup -19.0 ps, hold -7.1 ps
-     - setup -26.1 ps, hold -3.5 ps
+     - setup -19.0 ps, hold -7.1 ps at FF
+     - setup -26.1 ps, hold -3.5 ps at FF
    * - After repair and leftovers
-     - setup -3.9 ps, hold +4.4 ps, 58 cells
-     - setup -0.7 ps, hold +9.9 ps, 1,034 cells
+     - setup -3.9 ps, hold +4.4 ps at FF, 58 cells
+     - setup -0.7 ps, hold +9.9 ps at FF, 1,034 cells
    * - Detailed route
      - 15,135 violations in the first pass, 0 after the last
      - 15,302 violations in the first pass, 0 after the last (49.5 minutes)
    * - Before the ECO (extracted)
-     - setup -4.4 ps, hold +2.7 ps
-     - setup +1.5 ps, hold +6.4 ps
+     - setup -4.4 ps, hold +2.7 ps at FF
+     - setup +1.5 ps, hold +6.4 ps at FF
    * - After the Vt ECO
-     - setup +7.3 ps, hold +3.6 ps (9 and 6 swaps)
-     - setup +5.4 ps, hold +7.8 ps (6 and 5 swaps)
+     - setup +7.3 ps, hold +3.6 ps at FF (9 and 6 swaps)
+     - setup +5.4 ps, hold +7.8 ps at FF (6 and 5 swaps)
    * - After Vt recovery
-     - setup +3.9 ps, hold +3.6 ps; SLVT 1.1%, RVT 73.9% of 31,384 cells
-     - setup +5.0 ps, hold +7.8 ps; SLVT 0.8%, RVT 78.0% of 32,355 cells
+     - setup +3.9 ps, hold +3.6 ps at FF; SLVT 1.1%, RVT 73.9% of 31,384 cells
+     - setup +5.0 ps, hold +7.8 ps at FF; SLVT 0.8%, RVT 78.0% of 32,355 cells
    * - Sign-off (func)
      - setup +3.8 ps at SS, hold +3.6 ps at FF
        (``u_lane0_accumulator.sum[39]``)
@@ -136,9 +136,9 @@ Three fixes were tried on run B's routed database, in this order:
 Run D split every net of more than 40 loads on the global routes
 (``set_max_fanout 40`` before ``repair_design``, commit 74995bc), which
 found 105 fanout violations and inserted 178 buffers. Its global routes
-kept setup at -1.5 ps and hold at +9.9 ps, detailed routing went from
+kept setup at -1.5 ps and hold at +9.9 ps at FF, detailed routing went from
 15,581 violations to 0 in 59 minutes, and the Vt ECO reached setup +8.9 ps
-and hold +7.2 ps. But another scan enable branch then stood over the limit
+and hold +7.2 ps at FF. But another scan enable branch then stood over the limit
 after 21 slew swaps, worse than before:
 
 .. code-block:: text

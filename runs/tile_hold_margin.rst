@@ -7,7 +7,7 @@ input buffer stand between the port and the register. Flat timing reads
 hold inside a tile a few picoseconds worse than the tile alone
 (:doc:`flat_timing_annotation` found -1.0 ps on a register-to-register path
 inside tile 4 at FF), so the tile should keep at least 5 ps. The ECO of the
-routed tile swaps Vt alone, aiming at 3 ps, and reached +0.2 ps in the
+routed tile swaps Vt alone, aiming at 3 ps, and reached +0.2 ps at FF in the
 flow. A slower Vt cannot lengthen those paths any further, since their
 hold cells are RVT already.
 
@@ -32,7 +32,7 @@ before the die was held at its frozen outline (:doc:`tile_return_depth_9`):
      - stopped by hand
    * - Setup by Vt swaps, hold by buffers
      - ``repair_timing -hold`` found 576 endpoints under 8 ps and could not
-       lift the worst, ``u_row_queue.slot_valid[3]`` at -3.5 ps (RSZ-0064);
+       lift the worst, ``u_row_queue.slot_valid[3]`` at -3.5 ps at FF (RSZ-0064);
        the legalization of its cells moved the neighbours of 4,703 nets
      - the incremental global route of those nets overflowed (GRT-0116)
 

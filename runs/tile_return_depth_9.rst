@@ -84,7 +84,7 @@ Sign-off fails on two checks:
   make signoff.
 
 Setup passes by 0.9 ps at sign-off, where the flow read -0.0 ps after the
-Vt recovery, so the tile has almost no setup margin left. Hold is +2.2 ps,
+Vt recovery, so the tile has almost no setup margin left. Hold is +2.2 ps at FF,
 still short of the 5 ps that flat timing needs.
 
 Not run: the top has not been built on this tile yet (its latest run read

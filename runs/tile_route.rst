@@ -38,7 +38,7 @@ misses by 3.9 ps at FF.
    * - Stage
      - WNS (ps)
      - TNS (ps)
-     - Hold (ps)
+     - Hold at FF (ps)
      - Overflow
      - Markers
    * - Placement

@@ -50,7 +50,7 @@ to the clock tree, dummy loads included.
    * - Stage
      - WNS (ps)
      - TNS (ps)
-     - Hold (ps)
+     - Hold at FF (ps)
      - Overflow
      - Cells
      - Utilization
@@ -83,7 +83,7 @@ cells follow from the port inputs' minimum delay of 0 from the mean
 arrival, with 5% derate on the whole insertion delay of about 290 ps and no
 reconvergence credit. A tree built without the builder's dummy loads
 (``-dont_use_dummy_load``) from the same scan database came to 67.5% after
-the same repairs (setup -26.2 ps, hold +1.0 ps), so the loads are not the
+the same repairs (setup -26.2 ps, hold +1.0 ps at FF), so the loads are not the
 lever. A shorter tree, which lowers the derated part of the port budgets,
 and a site of padding at placement are the next candidates, judged at
 global routing by utilization and M2 use before a detailed route is

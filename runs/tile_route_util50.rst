@@ -39,7 +39,7 @@ the pin edge.
      - Die (µm)
      - Placed WNS (ps)
      - WNS at global route (ps)
-     - Hold at global route (ps)
+     - Hold at global route, FF (ps)
      - Markers after two passes
    * - First routing, 58%, density 0.68
      - 123.12 x 61.56

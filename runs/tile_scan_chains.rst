@@ -36,7 +36,7 @@ scan enables. ``repair_design`` built its tree of 70 buffers.
 
    * - Database
      - WNS (ps)
-     - Hold (ps)
+     - Hold at FF (ps)
      - Cells
      - Utilization
    * - ``4_place.odb``, ``scan_en`` in one cycle

@@ -77,7 +77,7 @@ Results
    * - scan enable nets after the scan stage
      - up to 86 loads a net
      - 270 nets, at most 24 loads
-   * - global routes after repair: setup / hold (ps)
+   * - global routes after repair: setup / hold (ps, hold at FF)
      - -0.7 / +9.9
      - -3.4 / +8.8
    * - detailed routing

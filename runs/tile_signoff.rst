@@ -113,6 +113,6 @@ record check: ``SIGNOFF PASS gas_tile: 27 passed``.
 The tile's own scripts on this layout: the Vt mix is 18.9% SLVT and 54.6%
 RVT of 31,314 cells (``make gas_tile-vt-mix``), inside 35% and 30%.
 
-The margins are thin: 2.7 ps of setup and 0.9 ps of hold, where flat timing
+The margins are thin: 2.7 ps of setup and 0.9 ps of hold at FF, where flat timing
 in the top is expected to read hold inside a block a few ps worse. Flat
 timing has not been run, since the top is not routed.

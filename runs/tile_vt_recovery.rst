@@ -38,7 +38,7 @@ therefore has a session of its own. The first version also crashed
 setup paths found a moment before, so the instance names are now taken
 from each search at once. Without the loads of a path's nets among the
 cells given back, the bin above 300 ps failed on three scan-in hold paths
-(``gen_return[3].data[3]$_DFF_P_/SI`` at 2.61 ps against its 2.70 ps) and
+(``gen_return[3].data[3]$_DFF_P_/SI`` at 2.61 ps at FF against its 2.70 ps) and
 was given back whole, since the swapped cells only loaded those paths.
 
 The run
