@@ -15,7 +15,7 @@ flops and hands over to the core clock through a lockup latch
    flow: gas_top:   12 s: chain 0: 989 top flops, then the tiles
    flow: gas_top:   12 s: chain 7: 986 top flops after 323 ring-clock flops, then the tiles
 
-The first stitch failed the flow's hold check by 81 ns on ``scan_in[7]``
+The first stitch failed the flow's hold check by 81 ns at FF on ``scan_in[7]``
 into the first ring-clock flop, since the ten-cycle multicycle on the scan
 inputs applied across clocks. The multicycles on the scan inputs now name
 the core clock as their end, and the flow's constraints leave the scan
@@ -72,7 +72,7 @@ mean insertion of about 700 ps is over twice the tile's.
 After repair the worst setup paths are port inputs behind hold cells
 (``forward_in`` into the pass-through's west stage, ``vertex_in_tvalid``
 into the load and unload unit) and SRAM enables. Hold repair added about
-7,900 cells and still left 120.5 ps.
+7,900 cells and still left 120.5 ps at FF.
 
 The tile's views came from the routed tile before its ECO, so this stage
 ran on those. Unchecked: whether the tree that the tiles see matches their

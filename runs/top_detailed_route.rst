@@ -43,7 +43,7 @@ Global route
 
 The global route repeated that of the first full pass exactly, in 18
 minutes (``Total 15649585 4105935 26.24% 15 / 0 / 978``; setup -513.7 ps,
-TNS -135,768.1 ps, hold -60.4 ps).
+TNS -135,768.1 ps, hold -60.4 ps at FF).
 
 Reading its worst paths and wires:
 
@@ -106,7 +106,7 @@ carry over 50 µm of M7, against 177, and their M2 and M3 fell from 21.5 to
 (``vertex_in_tdata[37]``, 143 µm of M3). The worst paths became bank-unit
 to tile ``return_data`` and core-reset nets, and TNS grew. The resistance-aware route puts the most
 critical nets on the upper layers: the ``vertex_in`` paths left the worst
-twenty, TNS fell by 16%, hold by 19 ps and the mean clock arrival by 34
+twenty, TNS fell by 16%, hold by 19 ps at FF and the mean clock arrival by 34
 ps, for twice the overflow on M6 over the SRAM rows. With each tile's whole
 area closed on M2 to M6 (the third experiment, run after the detailed
 route below had shown where it failed), no guide runs inside a tile, 272
@@ -221,7 +221,7 @@ Own scripts on the final top
   It fails, as it must on this layout. Paths across a tile's boundary miss
   setup by 391.8 ps at SS in func (``u_bank[15].u_unit.half_select`` to
   ``tile_slot[4].u_tile/gen_return[15].data[8]``, through the long
-  bank-to-tile wires) and hold by up to 244.9 ps. Not read yet: which paths
+  bank-to-tile wires) and hold by up to 244.9 ps at SS. Not read yet: which paths
   give the -5.2 ns and -4.9 ns setup WNS in func, which lie off the tiles'
   boundary and are not written by the script (sign-off's slack check below
   gives the same -5.242 ns at SS and -4.949 ns at FF for ``scan_in[7]``
@@ -307,7 +307,7 @@ Reading the misses:
   ring-clock flops at the head of chain 7 (the func constraints give the
   scan inputs their budget against ``clk`` only), and 2,150 of 25,862
   endpoints miss; hold misses by 257 ps at SS in func from the lockup
-  latch, across the two clocks, and by 148 ps in shift on tile
+  latch, across the two clocks, and by 148 ps (corner not recorded) in shift on tile
   ``write_data`` into the bank units' SRAM write registers, on 501 to 830
   endpoints. Nothing repairs hold after the clock tree at the top in this
   pass.

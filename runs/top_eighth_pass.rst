@@ -66,7 +66,7 @@ b56f33e). Run 5j, run 5i's flow with that change from synthesis on:
    * - Figure
      - Run 5i (density 0.60)
      - Run 5j (density 0.40)
-   * - Placement: setup WNS / TNS, hold (ps)
+   * - Placement: setup WNS / TNS, hold at FF (ps)
      - -39.0 / -844.8 / -8.6 (run 5c's placement)
      - -26.1 / -359.9 / -8.9
    * - After scan: fullest 10 um bin, bins at 10 or more / at 14 or more pins per um2
@@ -75,7 +75,7 @@ b56f33e). Run 5j, run 5i's flow with that change from synthesis on:
    * - After the tree: the same
      - 20, 40, 17
      - 15, 38, 2
-   * - Tree stage: setup WNS / TNS, hold (ps)
+   * - Tree stage: setup WNS / TNS, hold at FF (ps)
      - -63.3 / -5,348.7 / +2.8
      - -58.6 / -5,511.1 / -0.7
    * - Port registers from the mean, SS (47.05 ps allowed)
@@ -121,7 +121,7 @@ early and late arrivals, 25.6 ps above the early one), and
 at the root, and the west stage's lateness make the hold need. One HB4 gives about
 65 ps at FF and 130 to 172 ps at SS, and the resizer inserts only that
 cell, the one with the most delay for its area; two of them leave 70 ps of
-hold and take the setup 58.6 ps under (run 5k below finds why these
+hold at FF and take the setup 58.6 ps under (run 5k below finds why these
 cells cost so much: the legalizer had moved them out of the fence). A first probe of this path without
 the stage's clock wire model (``set_wire_rc -clock``) read the west
 registers 97 ps late at FF; that reading was wrong and is not used.
@@ -194,7 +194,7 @@ Run 5i: global route stage
 
 Run 5i ran its global route stage again from its tree database, unchanged
 (commit 4dc5a7a). It closed at setup -6.8 ps, TNS -11.9 ps and hold
--15.4 ps, with no overflow:
+-15.4 ps at FF, with no overflow:
 
 .. code-block:: text
 
@@ -211,13 +211,13 @@ Run 5i ran its global route stage again from its tree database, unchanged
    * - Figure
      - Run 5f (gates moved by the builder)
      - Run 5i (gates held in place)
-   * - First global route: setup WNS / TNS, hold (ps)
+   * - First global route: setup WNS / TNS, hold at FF (ps)
      - -66.9 / -11,288.1 / -18.1
      - -64.1 / -10,210.6 / -32.8
    * - Before the first round / after it (ps)
      - -45.3 / -25.1
      - -50.2 / -13.3
-   * - Stage end: setup WNS / TNS, hold (ps)
+   * - Stage end: setup WNS / TNS, hold at FF (ps)
      - -28.5 / -91.2 / -5.3
      - -6.8 / -11.9 / -15.4
    * - Overflow
@@ -246,13 +246,13 @@ Its setup misses are bank unit 12's arbiter into its SRAMs' ``addr_in``
     -4.7    17    642.6     16.4  OA211x2_ASAP7_75t_R 65        u_bank[12].u_unit.u_arbiter.after_last[2]$_SDFFE_PN0P_/QN -> u_bank[12].u_sram_a.u_macro/addr_in[4]
     -0.4    19    631.0     20.0  OA222x2_ASAP7_75t_SL 58       u_bank[12].u_unit.u_arbiter.after_last[2]$_SDFFE_PN0P_/QN -> u_bank[12].u_sram_b.u_macro/addr_in[6]
 
-Its hold misses are the pass-through's west stage from ``forward_in``
+Its hold misses at FF are the pass-through's west stage from ``forward_in``
 (``forward_west[114]`` at -15.4 ps, then bits 94, 129, 115 and 117 at
 -14.9 to -11.1 ps; the stage's report of ten hold paths lists these five
 under zero). The repair at global route found
 389 hold endpoints and inserted 9 cells; why it left these was not read.
 This is the first top stage within the issue's 20 ps of setup with no
-overflow; hold is 15.4 ps short.
+overflow; hold is 15.4 ps short at FF.
 
 Run 5i's global route database (``PICTURE_STAGE=5_grt``):
 
@@ -280,8 +280,8 @@ finds in a fence join it:
 
 The legalization after the hold repair now moves 5,882.9 um in all (run
 5k: 38,680.6 um), still at most 31.7 um, and the tree stage ends with
-setup and hold met for the first time at the top: +7.2 ps and +4.7 ps (the
-hold margin is 5 ps), against run 5k's -58.8 ps and -0.9 ps. The trim
+setup and hold met for the first time at the top: +7.2 ps and +4.7 ps at FF (the
+hold margin is 5 ps), against run 5k's -58.8 ps and -0.9 ps at FF. The trim
 changed three cells. The stage database holds 4,686 hold cells (4,683 HB4)
 where the resizer's line reads 27, the same miscount as in the first
 section.
@@ -293,7 +293,7 @@ section.
      - Run 5i
      - Run 5k
      - Run 5l
-   * - Setup WNS / TNS, hold (ps)
+   * - Setup WNS / TNS, hold at FF (ps)
      - -63.3 / -5,348.7 / +2.8
      - -58.8 / -5,526.9 / -0.9
      - +7.2 / 0.0 / +4.7
@@ -322,7 +322,7 @@ Run 5l: global route stage
 --------------------------
 
 Run 5l's global route stage closed at setup +2.4 ps, TNS 0.0 ps and hold
-+2.4 ps with no overflow, in 2,548 s:
++2.4 ps at FF with no overflow, in 2,548 s:
 
 .. code-block:: text
 
@@ -337,7 +337,7 @@ The first round found the WNS positive on the routes of the legalized
 cells, so the stage ran no round of repair: the repair's result held
 through legalization, where in run 5d's probe and run 5f the repair's own
 table ended at +2.7 ps and +4.0 ps and the routes of the legalized cells
-read -60.8 ps and -45.3 ps (:doc:`top_seventh_pass`). Hold stands at +2.4 ps, positive but under the 5 ps margin that the
+read -60.8 ps and -45.3 ps (:doc:`top_seventh_pass`). Hold stands at +2.4 ps at FF, positive but under the 5 ps margin that the
 repair aims at.
 
 .. list-table::
@@ -346,7 +346,7 @@ repair aims at.
    * - Figure
      - Run 5i
      - Run 5l
-   * - First global route: setup WNS / TNS, hold (ps)
+   * - First global route: setup WNS / TNS, hold at FF (ps)
      - -64.1 / -10,210.6 / -32.8
      - -35.8 / -4,611.6 / -21.7
    * - First global route's time (s)
@@ -355,7 +355,7 @@ repair aims at.
    * - Before the first round (ps)
      - -50.2
      - +2.4
-   * - Stage end: setup WNS / TNS, hold (ps)
+   * - Stage end: setup WNS / TNS, hold at FF (ps)
      - -6.8 / -11.9 / -15.4
      - +2.4 / 0.0 / +2.4
    * - Overflow
@@ -395,7 +395,7 @@ pass-through's (green):
 Detailed route of run 5i
 ------------------------
 
-Run 5i's stage database (setup -6.8 ps, hold -15.4 ps, no overflow) was
+Run 5i's stage database (setup -6.8 ps, hold -15.4 ps at FF, no overflow) was
 routed in detail from 13:05; it was stopped after iteration 1, once run
 5l's global route stage, which meets setup and hold, had ended:
 
@@ -455,7 +455,7 @@ hold and clock cells now stay.
 Detailed route of run 5l
 ------------------------
 
-Run 5l's stage database (setup +2.4 ps, hold +2.4 ps, no overflow) was
+Run 5l's stage database (setup +2.4 ps, hold +2.4 ps at FF, no overflow) was
 routed in detail from 15:28:
 
 .. code-block:: text
@@ -529,9 +529,9 @@ Not done
   the north ports' detailed routes (C2), the crossbar and load wires (C3,
   C4), hold and the clocks on detailed routes (C5, C6) and the grid (C7)
   are still not measured on a routed top.
-* Run 5l's hold of +2.4 ps at global route is under the repair's 5 ps
+* Run 5l's hold of +2.4 ps at FF at global route is under the repair's 5 ps
   margin; the stage's report of ten hold paths puts the edge stream's
-  ports into ``beat_data`` at +2.4 to +4.1 ps (read from the report, the
+  ports into ``beat_data`` at +2.4 to +4.1 ps at FF (read from the report, the
   paths' delays not read further).
 * The band's pin density was judged in 10 um bins of signal pins; the
   3,543 violations in the fences of run 5l were not read to their places

@@ -16,7 +16,7 @@ Run 4e: the global route stage of run 4d
 Run 4e is run 4d's flow (commit c1946c0) started again from its clock tree
 database. Its global route gave the same figures as run 4d, so the stage
 repeats exactly at 8 threads. The repair then went as in run 4b: setup to
--19.2 ps by its own table, hold from -96.1 ps to -20.8 ps with 9 buffers
+-19.2 ps by its own table, hold from -96.1 ps to -20.8 ps at FF with 9 buffers
 (RSZ-0064). Routed again in full on the repaired netlist, the stage closed
 worse than it began:
 
@@ -161,7 +161,7 @@ over 45 um (48 before, widest 143.0 um); in run 5a it added 190 leaves.
      - 24 / 48 (widest 143.0 um)
      - 190 / 11 (widest 77.0 um, 2 registers)
      - 212 / not read
-   * - Setup / hold after the tree (ps)
+   * - Setup / hold after the tree (ps, hold at FF)
      - -63.3 / +4.7
      - -40.9 / +4.5
      - -52.1 / +4.3
@@ -181,7 +181,7 @@ over 45 um (48 before, widest 143.0 um); in run 5a it added 190 leaves.
      - -321.7 / -63,979.4
      - -323.2 / -122,167.6
      - -96.1 / -9,158.0
-   * - Hold on the global routes before repair (ps)
+   * - Hold at FF on the global routes before repair (ps)
      - -96.1
      - -199.1
      - -21.5
@@ -252,13 +252,13 @@ run 5b, at 6 threads. The patch is not committed.
    * - Port registers from the mean after the tree (SS)
      - within 75.2 ps
      - within 32.8 ps
-   * - Setup / hold after the tree (ps)
+   * - Setup / hold after the tree (ps, hold at FF)
      - -52.1 / +4.3
      - -49.6 / +4.4
    * - Setup WNS / TNS on the first global route (ps)
      - -96.1 / -9,158.0
      - -62.5 / -12,369.5
-   * - Hold on the first global route (ps)
+   * - Hold at FF on the first global route (ps)
      - -21.5
      - -19.3 (``vertex_in_tdata[40]`` into ``u_load_unload.beat_data[40]``)
    * - Port registers from the mean on the first global route (SS)
@@ -266,7 +266,7 @@ run 5b, at 6 threads. The patch is not committed.
      - within 37.8 ps
 
 The parents bring the port registers back within the sign-off window after
-the tree, but on the global routes hold moved by only 2 ps and the setup
+the tree, but on the global routes hold moved by only 2 ps at FF and the setup
 TNS grew, and the two routes ran at different thread counts, so the patch
 waits for a run of the whole stage. Run 5a's worst setup paths on the same routes are the
 feeder's outputs into the tiles (-323.2 ps), the sequencer's state into

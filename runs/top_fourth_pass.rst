@@ -54,7 +54,7 @@ Global route
 
 The overflow cleared after 22 of 50 iterations, and no clock net lost its
 non-default rule. On the routes, before repair, setup stood at -260.9 ps
-and hold at -183.8 ps.
+and hold at -183.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ and hold at -183.8 ps.
      - Second pass
      - Run 3b
      - Run 4a
-   * - Setup / hold after the tree (ps)
+   * - Setup / hold after the tree (ps, hold at FF)
      - -65.8 / -29.2
      - -45.7 / +0.9
      - -59.4 / +1.0
@@ -75,7 +75,7 @@ and hold at -183.8 ps.
      - 0 after 21 iterations
      - not cleared after 50
      - 0 after 22
-   * - Setup / hold on the global routes (ps)
+   * - Setup / hold on the global routes (ps, hold at FF)
      - -263.8 / -136.6
      - not reached
      - -260.9 / -183.8
@@ -85,8 +85,8 @@ Repair on the global routes
 
 Setup repair took the routes from -247.8 ps (its own figure) to -76.1 ps,
 with 289 endpoints left and -1,087.5 ps in all, after it had removed 186
-buffers. Hold repair found 2,180 endpoints, the worst at -193.6 ps on
-``u_edge_slice.skid_data[99]``, a north port register, and left -72.1 ps
+buffers. Hold repair found 2,180 endpoints, the worst at -193.6 ps at FF on
+``u_edge_slice.skid_data[99]``, a north port register, and left -72.1 ps at FF
 (RSZ-0064). After the legalization and the incremental route of the
 changed nets, the stage closed far worse than the repair had left it:
 
@@ -140,8 +140,8 @@ Runs 4b and 4c
 Both take run 4a's placement and scan chains, keep repair_design's buffers
 through the first setup repair, and route every net again after the repair
 (``flow/gas_top/route.tcl``; the re-route was tried on the tile's global
-route stage first: setup -3.8 ps and hold +8.3 ps after it, against -3.4
-and +8.8 ps without). Run 4b deals the registers of sibling leaves out
+route stage first: setup -3.8 ps and hold +8.3 ps at FF after it, against -3.4
+and +8.8 ps at FF without). Run 4b deals the registers of sibling leaves out
 again in order along their spread, each leaf keeping its count, and moves
 each leaf buffer to its registers' centre (``compact_leaves`` in
 ``flow/gas_top/clock.tcl``, for leaves wider than 40 um). Run 4c instead
@@ -167,7 +167,7 @@ builds the tree with at most 10 sinks a cluster
      - within 41.1 ps
      - within 28.5 ps
      - within 62.2 ps
-   * - Setup / hold after the tree (ps)
+   * - Setup / hold after the tree (ps, hold at FF)
      - -59.4 / +1.0
      - -61.0 / +4.9
      - -36.9 / -50.6
@@ -179,7 +179,7 @@ builds the tree with at most 10 sinks a cluster
      - -260.9 / -101,511.3
      - -335.7 / -67,566.9
      - -346.2 / -92,094.8
-   * - Hold on the global routes before repair (ps)
+   * - Hold at FF on the global routes before repair (ps)
      - -183.8
      - -118.0
      - -216.4
@@ -191,7 +191,7 @@ clock leaf: ``tile_slot[3].u_tile/request_address[0]`` into
 stage between two of repair_design's BUFx16f repeaters, although the bank's
 register clocks 209.6 ps after the tile (a probe routed run 4b's tree
 database again and timed it).
-Dealing the leaves out again took 66 ps off the worst hold and a third off
+Dealing the leaves out again took 66 ps off the worst hold at FF and a third off
 the setup TNS on the global routes, but its worst setup path is 75 ps
 worse, not yet read, and its leaves are still up to 143 um wide, since
 each group of siblings spans the strip. Splitting such groups into more
@@ -217,7 +217,7 @@ The stream registers' leaves now span at most 48.2 um
 left are leaves of the ungated register tree (``clknet_leaf_6_clk_regs``,
 28 registers over 89.8 x 53.2 um), which are cut along one side only.
 Its global route cleared the overflow after 26 iterations. Before repair,
-hold on the routes is -96.1 ps (run 4a -183.8, run 4b -118.0) and setup
+hold on the routes is -96.1 ps at FF (run 4a -183.8, run 4b -118.0) and setup
 -321.7 ps with -63,979.4 ps in all (run 4b -335.7 and -67,566.9 ps). Its
 repair was running at landing.
 

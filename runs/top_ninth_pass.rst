@@ -61,9 +61,9 @@ The tile on this machine
 The tile was built from synthesis at commit 7d4b3f8 with ``make
 gas_tile-views THREADS=8`` on cores 0 to 7 (``taskset``); the stage logs
 print run E's figures where its record has them: global route stage setup
--3.4 ps and hold +8.8 ps, 15,197 violations after the router's iteration 0
+-3.4 ps and hold +8.8 ps at FF, 15,197 violations after the router's iteration 0
 and none at the end (3,248, 2,489, 56, 9 and 9 between), and the Vt
-recovery ending at setup +5.1 ps and hold +7.9 ps. ``signoff run signoff/gas_tile.toml`` on cores 8
+recovery ending at setup +5.1 ps and hold +7.9 ps at FF. ``signoff run signoff/gas_tile.toml`` on cores 8
 to 14 (``-j 7``):
 
 .. code-block:: text
@@ -105,25 +105,25 @@ this machine):
    * - Figure
      - Run 5l (earlier machine)
      - Run 5m (this machine)
-   * - Placement: setup WNS / TNS, hold (ps); cells
+   * - Placement: setup WNS / TNS, hold at FF (ps); cells
      - -26.1 / -359.9 / -8.9; not in the record
      - -26.1 / -359.9 / -8.9; 55,716
-   * - Scan: setup WNS / TNS, hold (ps)
+   * - Scan: setup WNS / TNS, hold at FF (ps)
      - -363.4 / -25,116.4 / -4.9
      - -363.4 / -25,116.4 / -4.9
-   * - After the tree, before repair: setup WNS / TNS, hold (ps)
+   * - After the tree, before repair: setup WNS / TNS, hold at FF (ps)
      - -171.6 / -39,681.9 / -83.9
      - -171.6 / -39,669.3 / -83.9
    * - Cells joined to their fences after the tree and after the hold repair
      - 1,744 and 3,307
      - 1,745 and 3,310
-   * - Tree stage end: setup WNS / TNS, hold (ps); cells
+   * - Tree stage end: setup WNS / TNS, hold at FF (ps); cells
      - +7.2 / 0.0 / +4.7; 64,470
      - +7.2 / 0.0 / +4.7; 64,473
    * - Port registers from the mean at SS (47.05 ps allowed)
      - within 26.9 ps
      - within 26.9 ps
-   * - First global route: setup WNS / TNS, hold (ps)
+   * - First global route: setup WNS / TNS, hold at FF (ps)
      - -35.8 / -4,611.6 / -21.7
      - -38.6 / -4,903.2 / -18.9
    * - Stage times: placement, scan, tree, first global route (s)
@@ -132,8 +132,8 @@ this machine):
 
 What makes the tree differ by a cell on the same inputs and thread count
 was not read. Run 5m's global route stage closed at setup +3.3 ps, TNS
-0.0 ps and hold +2.1 ps with no overflow, in 5,028 s (run 5l: +2.4 ps,
-0.0 ps, +2.4 ps in 2,548 s):
+0.0 ps and hold +2.1 ps at FF with no overflow, in 5,028 s (run 5l: +2.4 ps,
+0.0 ps, +2.4 ps at FF in 2,548 s):
 
 .. code-block:: text
 

@@ -61,7 +61,7 @@ now stand at the west end of the north row, while the load unit was placed
 in the middle of the band.
 
 Hold repair then took 40 minutes, each of its 281 buffers rerouting its
-nets in the same way, and left hold at -40.9 ps against its 5 ps margin
+nets in the same way, and left hold at -40.9 ps at FF against its 5 ps margin
 (RSZ-0064). A last setup repair, the legalization and the incremental
 route of the changed nets closed the stage after 5,317 s in all:
 
@@ -102,7 +102,7 @@ route of the changed nets closed the stage after 5,317 s in all:
    * - After repair on the global routes
      - no repair
      - stopped
-     - setup -393.3 / -20,710.5 ps, hold -67.6 ps
+     - setup -393.3 / -20,710.5 ps, hold -67.6 ps at FF
 
 The repair cut the total setup miss to a quarter but worsened the worst
 path: hold cells (HB4xp67, 260 ps at SS) went onto the load word's path

@@ -49,7 +49,7 @@ halves the TNS and does not bring the WNS back:
    * - Probe on run 5d's stage database
      - Setup WNS (ps)
      - TNS (ps)
-     - Hold (ps)
+     - Hold at FF (ps)
    * - loaded
      - -77.5
      - -2,909.3
@@ -117,7 +117,7 @@ Run 5f: global route stage
 Run 5f starts from run 5c's scan database (the stages before the tree are
 unchanged) at commit 8f86a45, with both changes: the SRAMs hung 20 ps
 ahead, and two setup rounds after the repair. It closed its global route
-stage at setup -28.5 ps, TNS -91.2 ps and hold -5.3 ps, with no overflow:
+stage at setup -28.5 ps, TNS -91.2 ps and hold -5.3 ps at FF, with no overflow:
 
 .. code-block:: text
 
@@ -144,10 +144,10 @@ constraints are read again on the routes.
    * - SRAM lead set at the tree (SS)
      - 60 ps
      - 20 ps
-   * - Setup / hold after the tree (ps)
+   * - Setup / hold after the tree (ps, hold at FF)
      - -49.6 / +4.4
      - -48.8 / -0.5
-   * - First global route: setup WNS / TNS, hold (ps)
+   * - First global route: setup WNS / TNS, hold at FF (ps)
      - -62.5 / -12,369.5 / -19.3
      - -66.9 / -11,288.1 / -18.1
    * - Repair's own setup table at its end (ps)
@@ -156,7 +156,7 @@ constraints are read again on the routes.
    * - After the repair's route is closed (ps)
      - -77.5 (stage end)
      - -45.3, then -25.1 after round 1
-   * - Stage end: setup WNS / TNS, hold (ps)
+   * - Stage end: setup WNS / TNS, hold at FF (ps)
      - -77.5 / -2,909.3 / -1.6
      - -28.5 / -91.2 / -5.3
    * - Overflow
@@ -203,12 +203,12 @@ FF, ``u_pass_through.forward_west[94]`` the worst at -5.3 ps, from the
 
 This is the first top stage within about 30 ps of setup with no overflow;
 the issue's start for detailed routing asks about 20 ps and hold met, and
-hold stands at -5.3 ps.
+hold stands at -5.3 ps at FF.
 
 Detailed route of run 5d
 ------------------------
 
-Run 5d's stage database (setup -77.5 ps, hold -1.6 ps, no overflow) was
+Run 5d's stage database (setup -77.5 ps, hold -1.6 ps at FF, no overflow) was
 routed in detail:
 
 .. code-block:: text
@@ -377,7 +377,7 @@ them, and its timing after the tree is worse than run 5f's:
    * - Signal pins per um2 in the other ten mouths
      - 5.7 to 8.1
      - 5.6 to 8.0
-   * - Setup WNS / TNS, hold (ps)
+   * - Setup WNS / TNS, hold at FF (ps)
      - -48.8 / -3,293.5 / -0.5
      - -87.9 / -3,851.6 / -1.1
    * - Hold buffers inserted by the stage's repair
@@ -429,7 +429,7 @@ flow with that change, from run 5f's scan database:
      - 12.6 to 13.2 / 5.7 to 8.1
      - 4.8 to 7.5 / 5.6 to 8.0
      - 4.8 to 7.5 / 5.6 to 8.0
-   * - Setup WNS / TNS, hold (ps)
+   * - Setup WNS / TNS, hold at FF (ps)
      - -48.8 / -3,293.5 / -0.5
      - -87.9 / -3,851.6 / -1.1
      - -63.3 / -5,348.7 / +2.8
@@ -492,7 +492,7 @@ Not done
 * No top has been routed in detail to the end: run 5d's detailed route
   stood at 35,057 violations after iteration 1, with seven iterations to
   go at the level's limit, and run 5f, the first stage near the start
-  that the issue sets for detailed routing (setup -28.5 ps, hold -5.3 ps),
+  that the issue sets for detailed routing (setup -28.5 ps, hold -5.3 ps at FF),
   was not routed in detail, since one detailed route at a time fits this
   machine's memory and run 5d's was running. So the north ports' detailed
   routes (C2), the crossbar and load wires (C3, C4), the clocks (C6) and
@@ -514,5 +514,5 @@ Not done
   5f's routes one SRAM (``u_bank[13].u_sram_b``) leads its pair by 21.7 ps;
   its address paths are among the nine setup misses.
 * The nine hold misses at the pass-through's forward_west registers
-  (-5.3 ps) come from the ``forward_in`` port, whose nets the top keeps
+  (-5.3 ps at FF) come from the ``forward_in`` port, whose nets the top keeps
   from repair on the global routes.

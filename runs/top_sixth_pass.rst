@@ -43,7 +43,7 @@ incremental router (repair_timing alone, since repair_design stopped on
 one long-wire repeater that it could not legalize, DPL-0036 on
 ``wire42982``). It inserted 609 buffers and ended its own table at
 -103.0 ps on the same crossbar, and -97.9 ps (TNS -5,889.9 ps, hold
--10.9 ps) after the incremental route closed. A second repair does not
+-10.9 ps at FF) after the incremental route closed. A second repair does not
 win back what the full route lost.
 
 The top therefore routes only the changed nets after its repair (run 5d,
@@ -69,22 +69,22 @@ every net again took setup back to -163.0 ps:
    * - Port registers from the mean after the tree (SS)
      - within 75.2 ps
      - within 32.8 ps
-   * - Setup / hold after the tree (ps)
+   * - Setup / hold after the tree (ps, hold at FF)
      - -52.1 / +4.3
      - -49.6 / +4.4
    * - Overflow after the first global route
      - 0 after 16 iterations
      - 0 after 20 iterations
-   * - Setup WNS / TNS, hold on the first global route (ps)
+   * - Setup WNS / TNS, hold on the first global route (ps, hold at FF)
      - -96.1 / -9,158.0 / -21.5
      - -62.5 / -12,369.5 / -19.3
-   * - Repair's own tables, setup / hold (ps)
+   * - Repair's own tables, setup / hold (ps, hold at FF)
      - -2.3 / -2.5
      - -1.4 / +3.6
    * - Hold leftover cells
      - 18
      - 1
-   * - Stage end after the route of every net (ps)
+   * - Stage end after the route of every net (ps, hold at FF)
      - -250.8 / -21,452.7 / -8.0
      - -163.0 / -14,929.3 / -0.2
 
@@ -205,7 +205,7 @@ band's centre, on the horizontal layers.
 Detailed route of run 5b
 ------------------------
 
-Run 5b's stage database (setup -250.8 ps, hold -8.0 ps, no overflow) was
+Run 5b's stage database (setup -250.8 ps, hold -8.0 ps at FF, no overflow) was
 routed in detail to see its routability, since no top had yet reached
 detailed routing from a repaired global route. It is far harder to route
 than the clean run's top, which began with 617 overflow:

@@ -96,7 +96,7 @@ slices (``edge_tdata[60]`` -45.7 ps) and the pass-through inputs
 (``forward_in[263]`` -35.1 ps), each with an HB4 hold cell, as the pending
 row top_forward_in_hold describes. The bank units' gated registers no longer
 set the hold figure: hold after the tree's repair went from -29.2 ps to
-+0.9 ps.
++0.9 ps at FF.
 
 Run 3a's global route
 ---------------------
