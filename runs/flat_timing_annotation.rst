@@ -176,7 +176,7 @@ the top), and the cause is the clocks: the tile's write register clocks at
 565.5 ps and the bank's write-data register at 862.2 ps, 297 ps later. The
 bank's write gate ``u_bank[9].u_unit.u_write_gate.u_icg`` (ICGx1) drives 13.8
 fF with a 215.7 ps slew and adds 135 ps, and two levels of gated tree follow
-it. The next hold path, -112.4 ps from tile 6's ``u_lane0_issue.request_rank``
+it. The next hold path, -112.4 ps at SS from tile 6's ``u_lane0_issue.request_rank``
 to ``u_bank[4].u_unit.slot[12].rank``, has the same cause: the slot register
 clocks at 924.9 ps, behind ``delaybuf_8_clk`` to ``delaybuf_10_clk`` and the
 slot's clock gate, against 603.9 ps at the tile. At FF the worst hold across
@@ -192,7 +192,7 @@ Alone, the tile's worst hold at FF in sign-off is +0.9 ps, on the input
 port path ``control_damping[3]`` into ``damping[3]$_DFF_P_``, whose minimum
 input delay counts from the tile's mean clock arrival. Flat, that path
 starts at the top's ``control_damping[3]`` register and has 155.6 to 335.5
-ps of slack (tiles 0 to 4). Between the tile's own registers the worst hold
+ps of slack at FF (tiles 0 to 4). Between the tile's own registers the worst hold
 flat at FF is +2.7 ps in tiles 0 to 3 (``gen_return[5].data[4]`` into the
 scan input of ``gen_return[3].data[3]``), and -1.0 ps in tile 4
 (``lane0_entry_address[17]`` into ``request_address[1]``). Alone, this

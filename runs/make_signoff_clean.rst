@@ -98,7 +98,7 @@ Top layout
 
 The top's clock tree balanced its eight tile clock pins to the new
 tile's insertion delay of 273.2 ps, and hold repair after the tree left
-it within 1.2 ps:
+it within 1.2 ps at FF:
 
 .. code-block:: text
 

@@ -12,7 +12,7 @@ included, and the die.
      - Stage reached
      - WNS (ps)
      - TNS (ps)
-     - Hold (ps)
+     - Hold at FF unless marked (ps)
      - Overflow
      - DRC count
      - Area
@@ -132,7 +132,7 @@ included, and the die.
      - gas_tile GDS and views
      - -1.4 (sign-off: -4.2)
      - -1.4
-     - -3.9 (sign-off: -1.6)
+     - -3.9 (sign-off: -1.6 at FF)
      - 0
      - 0
      - 31,314 cells, 123.12 x 61.56 µm
@@ -140,7 +140,7 @@ included, and the die.
      - gas_tile Vt ECO and sign-off, SIGNOFF PASS
      - +5.4 (sign-off: +2.7)
      - 0
-     - -1.4 (sign-off: +0.9)
+     - -1.4 (sign-off: +0.9 at FF)
      - 0
      - 0
      - 31,314 cells, 123.12 x 61.56 µm
@@ -148,7 +148,7 @@ included, and the die.
      - gas_tile from a clean checkout, make signoff-tile, SIGNOFF PASS
      - +6.3 (sign-off: +7.1)
      - 0
-     - +0.2 (sign-off: +0.9)
+     - +0.2 (sign-off: +0.9 at FF)
      - 0
      - 0
      - 31,314 cells, 123.12 x 61.56 µm
@@ -260,7 +260,7 @@ included, and the die.
      - gas_tile Vt recovery (5_vt) and finish; sign-off timing and power groups pass
      - +5.0 (sign-off: +5.0; +7.1 before)
      - 0
-     - +0.2 (sign-off: +0.9)
+     - +0.2 (sign-off: +0.9 at FF)
      - 0 (routing unchanged)
      - not run (routing unchanged)
      - 31,314 cells, 0.8% SLVT and 76.9% RVT, 123.12 x 61.56 µm
