@@ -90,7 +90,7 @@ signoff-top-run: signoff-top-layout signoff-tile-run
 # that read the sign-off runs' parasitics.
 signoff-scripts-layout: signoff-tile-layout signoff-top-layout
 	$(call signoff_step,scripts-layout,$(signoff_flow) -k four-state scan-netlist-gas_tile scan-netlist-gas_top \
-		scan-shift-gas_tile scan-shift-gas_top vt-mix floorplan-figures)
+		scan-shift-gas_tile scan-shift-gas_top vt-mix floorplan-figures tile-ocv)
 signoff-scripts-timing: signoff-tile-run signoff-top-run
 	$(call signoff_step,scripts-timing,$(signoff_flow) -k clock-figures flat-timing)
 

@@ -5,6 +5,26 @@ create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Paths into the tiles
+# The tile's timing views carry no OCV inside the tile: their setup and
+# hold arcs fold its clock insertion and input paths into one number that
+# the derates below do not reach. Each tile's clock pin therefore takes 5%
+# of the largest sum of the two over the tile's inputs on top of the
+# clock's uncertainty, which it replaces on the paths into the tile. In run
+# F's tile the sums are 428.6 ps at SS for setup and 417.3 ps at SS and
+# 238.4 ps at FF for hold, and make tile-ocv checks the margins against the
+# tile at each corner. The tiles' outputs keep the clock's uncertainty.
+set ::tile_setup_ocv 22
+set ::tile_hold_ocv 21
+set tiles [get_cells -quiet -filter "ref_name == gas_tile" *]
+if {[llength $tiles]} {
+    set tile_clock_pins [get_pins -quiet -of_objects $tiles -filter "lib_pin_name == clk"]
+}
+if {[llength $tiles] && [llength $tile_clock_pins]} {
+    set_clock_uncertainty -setup [expr {28 + $::tile_setup_ocv}] $tile_clock_pins
+    set_clock_uncertainty -hold [expr {8 + $::tile_hold_ocv}] $tile_clock_pins
+}
+
 # register ring clock
 create_clock -name ring_clk -period $::ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]

@@ -10,9 +10,10 @@ set eco_repair_slew 1
 set eco_vt_rounds 3
 set eco_vt_endpoints 100
 
-# The top has no measured gap yet between the flow's timing and sign-off's,
-# so it takes the tile's margins, which cover the tile's (sign-off read its
-# worst setup path 2.8 ps worse, and missed by 4.2 ps of setup and 1.6 ps of
-# hold without them). The Vt recovery keeps the same margins.
+# On the clean run's routed top the flow and sign-off read the same worst
+# setup at SS (-585.3 ps) and hold at FF (-134.3 ps), so the top takes the
+# tile's margins, which cover the tile's larger gap: sign-off read its worst
+# setup path 2.8 ps worse than the flow, and without margins it missed by
+# 4.2 ps of setup and 1.6 ps of hold. The Vt recovery keeps the same margins.
 set eco_setup_margin 5
 set eco_hold_margin 8

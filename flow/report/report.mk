@@ -14,9 +14,9 @@ report_env = LEVEL=$(1) FLOW_BUILD=$(REPORT_BUILD)/$(1) FLOW_THREADS=$(REPORT_TH
 report_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(REPORT_THREADS)
 report_sta = $(STA) -no_init -no_splash -exit
 
-.PHONY: reports vt-mix floorplan-figures clock-figures flat-timing route-usage report-selftest \
+.PHONY: reports vt-mix floorplan-figures clock-figures flat-timing tile-ocv route-usage report-selftest \
 	$(foreach target,vt-mix floorplan-figures clock-figures flat-inputs,$(REPORT_LEVELS:%=%-$(target)))
-reports: vt-mix floorplan-figures clock-figures flat-timing
+reports: vt-mix floorplan-figures clock-figures flat-timing tile-ocv
 
 # Vt mix by cell count, at most 35% SLVT and at least 30% RVT at each
 # level, from the product's leakage budget
@@ -98,6 +98,22 @@ flat-timing:
 		$(REPORT_BUILD)/gas_top/reports/flat_timing_$(mode)_$(corner).csv)) 2> /dev/null) > $(REPORT_BUILD)/gas_top/reports/flat_timing.csv; \
 	exit $$status
 
+# The OCV margin that the top's constraints give each tile's clock pin,
+# against 5% of the tile's clock insertion and input paths, at each corner
+# in a session of its own, on the parasitics that the tile's views were
+# written from.
+TILE_OCV_ODB ?= $(REPORT_BUILD)/gas_tile/6_final.odb
+TILE_OCV_SPEF ?= $(REPORT_BUILD)/gas_tile/6_final.spef
+TILE_OCV_SDC ?= constraints/gas_top/clocks.sdc
+TILE_OCV_DERATE ?= 0.05
+report_tile_ocv = $(call report_env,gas_tile,$(4)) TILE_OCV_ODB=$(1) TILE_OCV_SPEF=$(2) TILE_OCV_CORNER=$(3) \
+	TILE_OCV_SDC=$(5) TILE_OCV_DERATE=$(TILE_OCV_DERATE) $(report_openroad) flow/report/tile_ocv.tcl
+
+tile-ocv:
+	@status=0; \
+	$(foreach corner,$(REPORT_CORNERS),$(call report_tile_ocv,$(TILE_OCV_ODB),$(TILE_OCV_SPEF),$(corner),,$(TILE_OCV_SDC)) || status=1;) \
+	exit $$status
+
 # Netlist and estimated SPEF of a database before its final stage, for
 # flat timing ahead of the routed levels: make gas_tile-flat-inputs
 # FLAT_INPUT_ODB=build/gas_tile/5_grt.odb writes build/gas_tile/flat_5_grt.v
@@ -111,7 +127,8 @@ $(REPORT_LEVELS:%=%-flat-inputs): %-flat-inputs:
 # Each script must fail on a bad input: a tile with every cell in SLVT, a
 # top with tile 1 moved 4 um east, a tile before its clock tree, a tile
 # netlist that lacks the tile, the final netlists without the tile's SPEF,
-# and, for the floorplan check, a tile with one scan chain cut.
+# top constraints without the tiles' setup margin, and, for the floorplan
+# check, a tile with one scan chain cut.
 SELFTEST_TILE_ODB ?= $(REPORT_BUILD)/gas_tile/5_cts.odb
 SELFTEST_UNBUILT_ODB ?= $(REPORT_BUILD)/gas_tile/4_scan.odb
 SELFTEST_TOP_ODB ?= $(REPORT_BUILD)/gas_top/4_place.odb
@@ -139,6 +156,8 @@ report-selftest:
 	@$(call selftest_expect,clock,$(call report_clock,gas_tile,$(SELFTEST_UNBUILT_ODB),func,slow,$(selftest_build),none),no clock tree)
 	@$(call selftest_expect,flat_timing,$(call report_flat,func,slow,$(SELFTEST_TOP_NETLIST),$(SELFTEST_TOP_NETLIST),FLAT_TOP_SPEF= FLAT_TILE_SPEF=,$(selftest_build)),defined by a netlist)
 	@$(call selftest_expect,flat_annotation,$(call report_flat,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),FLAT_TOP_SPEF=$(SELFTEST_TOP_SPEF) FLAT_TILE_SPEF=,$(selftest_build)),FAIL [0-9]* drivers without parasitics)
+	@sed -e 's/^set ::tile_setup_ocv .*/set ::tile_setup_ocv 0/' $(TILE_OCV_SDC) > $(selftest_build)/clocks_no_margin.sdc
+	@$(call selftest_expect,tile_ocv,$(call report_tile_ocv,$(TILE_OCV_ODB),$(TILE_OCV_SPEF),slow,$(selftest_build),$(selftest_build)/clocks_no_margin.sdc),FAIL setup)
 	@$(call selftest_bad,chain,$(SELFTEST_TILE_ODB)) > $(selftest_build)/chain_input.log 2>&1
 	@$(call selftest_expect,check_floorplan,LEVEL=gas_tile FLOW_BUILD=$(REPORT_BUILD)/gas_tile FLOW_THREADS=$(REPORT_THREADS) \
 		FLOW_CHECK_ODB=$(selftest_build)/chain.odb $(report_openroad) flow/check_floorplan.tcl,FAIL chains)
