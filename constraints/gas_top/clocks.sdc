@@ -16,13 +16,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # tile at each corner. The tiles' outputs keep the clock's uncertainty.
 set ::tile_setup_ocv 22
 set ::tile_hold_ocv 21
-set tiles [get_cells -quiet -filter "ref_name == gas_tile" *]
-if {[llength $tiles]} {
-    set tile_clock_pins [get_pins -quiet -of_objects $tiles -filter "lib_pin_name == clk"]
+# Name the tiles' pins apart from the flow's own lists, since the flow
+# sources this file again between its steps.
+set tile_ocv_cells [get_cells -quiet -filter "ref_name == gas_tile" *]
+set tile_ocv_pins {}
+if {[llength $tile_ocv_cells]} {
+    set tile_ocv_pins [get_pins -quiet -of_objects $tile_ocv_cells -filter "lib_pin_name == clk"]
 }
-if {[llength $tiles] && [llength $tile_clock_pins]} {
-    set_clock_uncertainty -setup [expr {28 + $::tile_setup_ocv}] $tile_clock_pins
-    set_clock_uncertainty -hold [expr {8 + $::tile_hold_ocv}] $tile_clock_pins
+if {[llength $tile_ocv_pins]} {
+    set_clock_uncertainty -setup [expr {28 + $::tile_setup_ocv}] $tile_ocv_pins
+    set_clock_uncertainty -hold [expr {8 + $::tile_hold_ocv}] $tile_ocv_pins
 }
 
 # register ring clock
