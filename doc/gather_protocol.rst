@@ -87,22 +87,22 @@ older entry can only be blocked by a third entry, so issue never overtakes.
      - 16 s
    * - ``gather_pipeline``
      - 2 lanes, 2 banks, D = 2, 2 words per bank
-     - 5,784,289
-     - 16,931,033
-     - 57 s
+     - 7,611,969
+     - 21,112,889
+     - 92 s
    * - ``gather_messages_depth3``
      - 2 lanes, 2 banks, D = 3, 1 word per bank
      - 4,786,380
      - 21,782,160
-     - 89 s
+     - 88 s
    * - ``gather_pipeline_depth3``
      - 2 lanes, 2 banks, D = 3, 1 word per bank
-     - 11,972,613
-     - 44,390,853
-     - 163 s
+     - 14,153,367
+     - 52,583,667
+     - 245 s
 
-Times are wall clock on 4 threads, including the liveness pass of the
-messages model. Every run ends with ``No error found``, and the covers (two
+Times are wall clock from ``make model RUMUR_THREADS=3``, run beside a
+layout run, including the liveness pass of the messages model. Every run ends with ``No error found``, and the covers (two
 lanes waiting at one bank, a lane taking two returns in one cycle) are hit.
 The messages model at D = 3 with two words per bank had passed 97 million
 states after 448 s without finishing, so it was cut to one word per bank.
@@ -144,7 +144,7 @@ Properties
    * - Request spacing
      - not modelled
      - two requests of one lane to one bank stand in the request register
-       at least 6 cycles apart
+       at least 5 cycles apart
    * - Arbiter
      - a waiting slot sees at most LANES - 1 grants to other lanes
      - the same
@@ -186,7 +186,7 @@ SRAM as a function of the address and does not model its unknown output after
 an idle cycle. The read-data register is simply not valid then.
 
 At 2 lanes a request waits at most one cycle in its slot, and a lane cannot
-send again to a bank within 6 cycles. The pipeline model therefore cannot
+send again to a bank within 5 cycles. The pipeline model therefore cannot
 tell round-robin from fixed priority. A fixed-priority arbiter passes it,
 while the messages model, whose lanes can resend at once, catches it. The
 depth 3 runs hold one word per bank, so they cannot detect two addresses of
@@ -276,8 +276,7 @@ tile 0 lane 0 and tile 1 lane 0.
      - latency
      - Lane 0's uncontended request for vertex 0 stands in the tile input
        register 3 cycles after the request register.
-   * - Issue reads the busy bit after this cycle's return clears it,
-       pipeline
+   * - Spacing of 6 cycles claimed, pipeline
      - request spacing
      - Lane 0 issues its second entry for vertex 0 in the cycle when the
        first return stands in the tile input register, 5 cycles after the
@@ -312,7 +311,7 @@ reference model.
      - One lane receives two sources in one bank at different addresses
        (for example vertices 5 and 21) in consecutive cycles.
      - The second request appears at the lane's request port no earlier than
-       6 cycles after the first, and at most one request of a lane to a bank
+       5 cycles after the first, and at most one request of a lane to a bank
        is ever outstanding.
    * - Bank decode
      - A lane receives sources in banks that differ in one bit of the bank
@@ -348,11 +347,13 @@ Rules the specification must state
 The models needed these rules, which the plan leaves open:
 
 * Issue, the return buffer's full test and retirement read the tables as
-  registered at the start of the cycle. There is no bypass from a return to
-  the busy bit, to retirement or to allocation.
+  registered at the start of the cycle, except that a return in the tile
+  input register frees its bank for that cycle's issue. There is no bypass
+  from a return to retirement or to allocation.
 * The busy bit clears at the edge after the cycle in which the return stands
-  in the tile input register. Two requests of one lane to one bank therefore
-  stand in the request register at least 6 cycles apart.
+  in the tile input register, and that cycle's issue may already use the
+  bank. Two requests of one lane to one bank therefore stand in the request
+  register at least 5 cycles apart.
 * A lane can take returns from several banks in one cycle (up to D, at most
   16). Every one of them is captured, and every one of their busy bits is
   cleared, in that cycle.

@@ -69,7 +69,10 @@ check gather_pipeline 4 returns_in_issue_order "" "an entry retires the word of 
 check gather_pipeline 5 retire_lowest_filled "" "entries retire in allocation order"
 check gather_pipeline 6 one_clear_per_cycle "" "a lane that holds entries retires one every RETIRE_GAP_LIMIT cycles"
 check gather_pipeline 7 read_data_bypass "" "a return takes exactly LATENCY cycles plus its waits in the slot"
-check gather_pipeline 10 busy_bypass "" "a lane's requests to one bank are REQUEST_SPACING cycles apart or more"
+
+# Spacing of 6 claimed, to show that the bypass brings requests 5 apart
+spacing='s/^  REQUEST_SPACING: 5;/  REQUEST_SPACING: 6;/'
+check gather_pipeline 0 spacing_claim_6 "" "a lane's requests to one bank are REQUEST_SPACING cycles apart or more" "$spacing"
 
 # Overtaking at issue, first reached at DEPTH 3
 overtake='s/^  DEPTH: 2;/  DEPTH: 3;/; s/^  ADDRESSES: 2;/  ADDRESSES: 1;/; s/^  CLAIM_IN_ORDER_ISSUE: false;/  CLAIM_IN_ORDER_ISSUE: true;/'

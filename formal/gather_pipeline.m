@@ -9,7 +9,7 @@ const
   NONE: VERTICES;
   LATENCY: 4;
   RETIRE_GAP_LIMIT: 7;
-  REQUEST_SPACING: 6;
+  REQUEST_SPACING: 5;
 
   -- Broken variants, selected by formal/check_faults.sh
   FAULT: 0;
@@ -23,7 +23,6 @@ const
   READ_DATA_BYPASS: 7;
   FIXED_PRIORITY: 8;
   REQUEST_BANK_FROM_WRONG_BITS: 9;
-  BUSY_BYPASS: 10;
 
   -- A false claim at DEPTH 3, to show that issue overtakes there
   CLAIM_IN_ORDER_ISSUE: false;
@@ -245,7 +244,7 @@ ruleset offer0: Offer; offer1: Offer do
       end;
     end;
 
-    -- Tile tables are read as registered at the start of the cycle
+    -- Keep the tile tables as registered at the start of the cycle
     for l: Lane do
       before[l] := lane[l];
     end;
@@ -341,6 +340,8 @@ ruleset offer0: Offer; offer1: Offer do
         end;
 
         -- Issue the oldest waiting entry whose bank is free
+        -- A return in the tile input register frees its bank for this
+        -- cycle's issue, so issue reads the busy bits after the captures.
         issue_valid[l] := false;
         skipped := false;
         undefine issue_bank[l];
@@ -348,9 +349,7 @@ ruleset offer0: Offer; offer1: Offer do
         for k: 0..DEPTH-1 do
           alias e: before[l].entry[(before[l].head + k) % DEPTH] do
             if !issue_valid[l] & e.state = Waiting then
-              if FAULT = ISSUE_IGNORES_BUSY
-                 | (FAULT = BUSY_BYPASS & !t.busy[request_bank(e.vertex)])
-                 | (FAULT != BUSY_BYPASS & !before[l].busy[request_bank(e.vertex)]) then
+              if FAULT = ISSUE_IGNORES_BUSY | !t.busy[request_bank(e.vertex)] then
                 if CLAIM_IN_ORDER_ISSUE & skipped then
                   error "issue follows allocation order";
                 end;
