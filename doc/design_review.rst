@@ -111,13 +111,15 @@ R12 to R15 come from a second review of the plan with those fixes in place.
        to 125 ps to G1 to G2.
      - Medium
      - About 35,000 placed top cells are budgeted, and the SRAM clock pins
-       hang on a tap about 60 ps ahead of the bank-unit registers.
+       hang 20 ps ahead of the bank-unit registers at SS.
      - Cell report at each stage (48,553 placed top cells, 54,244 after
        the tree, run record "gas_top first full pass"). Hold at FF after
        the tree needs no hold cell on any SRAM input (run record "gas_top
-       clock tree without the macros on it", second round), but the 60 ps
-       lead at SS is only 1 to 29 ps at FF, since the bank registers sit
-       behind clock gates and the SRAM chains do not. On the routed top
+       clock tree without the macros on it", second round), but a lead at SS
+       shrinks to about a quarter at FF, since the bank registers sit
+       behind clock gates and the SRAM chains do not. With the 20 ps lead,
+       hold into the SRAMs at FF stood at +16.6 to +54.8 ps on run 5f's
+       global routes (run record "gas_top seventh pass"). On the routed top
        hold misses on 501 to 830 endpoints at sign-off (run record "gas_top
        routed in detail"); whether an SRAM input is among them was not read
    * - R11

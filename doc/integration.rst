@@ -481,8 +481,9 @@ vertex streams. One iteration runs as follows:
 5. Poll ``STATUS`` until ``busy`` is clear. ``done`` is then set.
 6. Read ``RESIDUAL``, and ``CONFLICTS`` and ``CYCLES`` if you need them.
 7. Repeat from step 3 for the next iteration, or write ``UNLOAD`` to
-   ``CONTROL`` and accept ``VERTEX_COUNT`` words on ``vertex_out``. The last
-   carries ``vertex_out_tlast``. Poll ``busy`` again before the next command.
+   ``CONTROL`` and accept ``VERTEX_COUNT`` words, at most 4,096, on
+   ``vertex_out``. The last carries ``vertex_out_tlast``. Poll ``busy`` again
+   before the next command.
 
 Register writes take effect at the next ``START`` or ``UNLOAD``, so you may
 set the next iteration's values while one runs. The block holds one pending

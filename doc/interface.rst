@@ -25,7 +25,8 @@ Clocks and resets
      - Core reset, active low, asynchronous to both clocks.
    * - ``ring_clk``
      - in
-     - Register ring clock, 10 ns, asynchronous to ``clk``.
+     - Register ring clock, 10 ns or longer, at any phase and ratio to
+       ``clk``.
    * - ``ring_rst_n``
      - in
      - Ring reset, active low, asynchronous to both clocks.
@@ -34,9 +35,11 @@ Both clocks must run while either reset is asserted. Each reset must stay low
 for at least 32 ``clk`` cycles and at least 3 ``ring_clk`` cycles. At the
 nominal periods the 32 core cycles bind, at 30.11 ns. Each domain takes its
 own reset through a two-stage synchronizer, so logic enters and leaves reset up to 3 cycles of its own clock
-after the pin changes. In this page "the core reset ends" means 4 ``clk``
-cycles after ``rst_n`` rises, and "the ring reset ends" means 3 ``ring_clk``
-cycles after ``ring_rst_n`` rises.
+after the pin changes. The core reset ends at the fourth rising edge of
+``clk`` after ``rst_n`` rises, and the ring reset at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, or one edge later where the
+synchronizer resolves late. A transfer, or ring byte 0, may be taken at that
+edge.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``edge_tready``, ``vertex_in_tready`` and ``vertex_out_tvalid`` are low from
@@ -57,9 +60,13 @@ What each reset does:
        words (residual, conflict count, cycle count) of the last completion.
        A running iteration, load or unload is abandoned. The current set becomes set A. SRAM
        contents are kept, but a set that an abandoned iteration was writing
-       holds a mixture of old and new words. The ring node discards any
-       command pending or in flight, and any command written while the core
-       is in reset, and sets ``STATUS.aborted`` if it discarded one. It clears
+       holds a mixture of old and new words. A core reset can also drop
+       load words accepted in the 6 ``clk`` cycles before ``rst_n`` falls,
+       after the load has ended at the port. The
+       ring node discards any command pending or in flight, and any command
+       whose byte 9 arrives while ``STATUS.core_reset`` is set, which is
+       from 2 or 3 ``ring_clk`` cycles after ``rst_n`` falls until 2 or 3
+       after it rises. It sets ``STATUS.aborted`` if it discarded one. It clears
        ``STATUS.set`` and keeps every other ring register. No completion is
        reported for the abandoned work. A completion that was already
        crossing to the ring when ``rst_n`` fell may still be reported, with
@@ -79,8 +86,9 @@ What each reset does:
 
 Neither reset alone creates a start, an unload or a completion.
 
-Assert ``ring_rst_n`` on every block of a ring together, and begin a fresh
-packet after the ring reset ends. A block that leaves reset counts the next
+Assert ``ring_rst_n`` on every block of a ring together, and begin the
+first packet at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises or
+later. A block that leaves reset counts the next
 valid byte as byte 0, and a block whose ring reset cuts a packet in two also
 cuts it for the blocks downstream.
 
@@ -398,8 +406,14 @@ Registers:
    * - 0
      - ``busy``
      - A command is pending in the ring node, or sent and not yet completed.
-       After a ring reset it stays clear while an iteration that began before
-       the reset runs on, so poll ``done`` in that case.
+       After a ring reset it stays clear while an iteration or unload that
+       began before the reset runs on. To wait for that work, write
+       ``UNLOAD`` after the ring reset (``VERTEX_COUNT`` then reads 0) and
+       poll ``busy``. The ``UNLOAD`` waits as the pending command while the
+       work runs on, then completes at once and clears ``busy``. ``done`` is
+       then set only if an iteration completed after the ring reset, and
+       ``RESIDUAL``, ``CONFLICTS`` and ``CYCLES`` are then its results.
+       ``set`` holds the current set.
    * - 1
      - ``done``
      - Set when an iteration completes. Cleared when a ``START`` is sent to
@@ -407,7 +421,8 @@ Registers:
    * - 2
      - ``set``
      - The current set after the last completion (0 for A, 1 for B). Cleared
-       by a core reset.
+       by either reset, so after a ring reset it reads 0 until the next
+       report.
    * - 3
      - ``dropped``
      - Sticky. A command was written while another was already pending, and
@@ -429,8 +444,9 @@ core is ready: out of reset, idle, holding no command and with its previous
 completion acknowledged. A command written while another is pending is
 discarded and sets ``dropped``. A command written while one is in flight but
 none is pending waits as the pending one. While the block is idle a command is
-sent within a few ``ring_clk`` cycles, so ``UNLOAD`` and ``START`` in
-consecutive packets run in that order. While it is busy the second one would
+sent within 10 ``ring_clk`` cycles of its byte 9, before the next packet can
+write a register, so ``UNLOAD`` and ``START`` in consecutive packets run in
+that order. While it is busy the second one would
 be discarded, so poll ``busy`` before you write a command.
 
 A command carries the values of ``DAMPING``, ``TELEPORT`` and
@@ -485,8 +501,11 @@ addition.
 ``CONFLICTS`` counts, over the iteration, the pairs of bank and cycle in
 which a bank held two or more requests, saturating at 2^32 - 1. ``CYCLES``
 counts the ``clk`` cycles from the cycle after the core begins the ``START``
-to the cycle of the completion, saturating at 2^32 - 1. The edges per cycle of
-an iteration are its source indices divided by ``CYCLES``.
+to the cycle of the completion, saturating at 2^32 - 1. The core begins a
+``START`` two cycles before ``edge_tready`` rises and, with no command held
+behind it, completes in the cycle before ``vertex_in_tready`` rises. The
+edges per cycle of an iteration are the source indices that its rows use,
+divided by ``CYCLES``.
 
 Scan
 ----
@@ -598,7 +617,8 @@ its pin.
    * - ``feed_credit``
      - 1
      - out
-     - One row-queue slot was freed. The top starts with 16 credits per tile.
+     - One row-queue slot was freed. The top starts with 16 credits per tile
+       and spends a returned credit from the cycle after the pulse.
    * - ``request_valid``
      - 2
      - out
@@ -653,7 +673,8 @@ its pin.
      - 1
      - out
      - High once the tile has taken its end marker, applied every row before
-       it and sent its last write. Cleared by ``control_start``.
+       it and sent its last write. Cleared by ``control_start``. Low after
+       reset.
    * - ``status_residual``
      - 48
      - out
@@ -664,7 +685,8 @@ entries go to the tile that owns the row: a header to the owner of its
 destination, and source entries to the owner of the row that is open when
 they arrive. Empty and reserved entries, and sources before the first header,
 are not sent. After the beat with ``edge_tlast`` the feeder sends every tile
-an end marker, an entry of kind 11, alone in slot 0. A tile takes the slots of
+an end marker, an entry of kind 11 whose bits 61:0 the tile ignores, alone
+in slot 0. A tile takes the slots of
 one cycle in slot order. The top sends a slot to a tile only while it holds a
 credit for it.
 
@@ -676,7 +698,8 @@ earlier one, and the tiles may get their end markers in different cycles.
 The top pulses ``control_start`` only while every tile shows ``status_done``
 or has just left reset, and holds ``control_damping`` and
 ``control_teleport`` from the cycle of the pulse. ``status_done`` falls 2
-cycles after the pulse reaches the pin.
+cycles after the pulse reaches the pin. Entries may reach the tile's pins from
+the cycle after the pulse.
 
 The gather protocol between tiles and banks:
 

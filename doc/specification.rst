@@ -552,8 +552,8 @@ The top clock tree is built for the top's registers alone. Each tile clock
 pin is then fed by a buffer chain of its own from the clock port, which puts
 the tile's registers at the top's mean arrival (the tile's insertion delay
 ahead of it). Each SRAM clock pin is fed by a chain that starts on its own
-bank unit's branch of the tree, above the clock gates, 60 ps ahead of the
-bank unit's registers (see SRAM hold under Budgets). Every chain is tuned
+bank unit's branch of the tree, above the clock gates, 20 ps ahead of the
+bank unit's registers at SS (see SRAM hold under Budgets). Every chain is tuned
 with delay buffers at its input. Leaf nets that arrive more than 15 ps
 before the mean get one more buffer, and late leaves of port registers are
 moved to an earlier net.
@@ -793,9 +793,9 @@ east and 112 µm south, or about 560 µm. Buffered wire at SS is taken at about
 The request stage (G0 to G1) covers a path of the same length, tile 0 to bank
 15, with the bank-field decode in place of the half select, and closes near
 the same figure. G1 to G2 stays inside a bank unit's column and keeps about
-710 ps for arbitration and the muxes after the early SRAM clock, the SRAM
-setup of 50 ps and the uncertainty. G2 to G3 holds the SRAM's 218 ps clock to
-output. The pipeline therefore stays at 4 cycles. A fifth or sixth stage
+750 ps for arbitration and the muxes after the 20 ps early SRAM clock, the
+SRAM setup of 50 ps and the uncertainty. G2 to G3 holds the SRAM's 218 ps
+clock to output and gains the same 20 ps. The pipeline therefore stays at 4 cycles. A fifth or sixth stage
 would take the throughput margin over 9 edges per cycle down to a few
 percent, so a stage is added only with a new throughput estimate at the new
 latency and a larger D.
@@ -813,11 +813,17 @@ SRAM hold
 ~~~~~~~~~
 
 The SRAM view asks for 50 ps of hold on each of the 2,368 SRAM inputs at
-all corners. The SRAM clock pins are fed from a tree tap about 60 ps ahead
-of the bank-unit registers. The hold check then passes on the registers'
-clock to output alone, without buffer chains that would add 100 to 125 ps to
-G1 to G2. The early clock costs that stage 60 ps and gives the same back to
-G2 to G3.
+all corners. The SRAM clock pins are fed 20 ps ahead of the bank-unit
+registers at SS. The bank-unit registers sit behind clock gates and the SRAM
+chains do not, so at FF the lead shrinks to about a quarter of that at SS.
+The registers' clock to output and the wire to the SRAM pins then cover
+most of the hold, and the hold repair adds cells only where they fall
+short, instead of buffer chains on every input that would add 100 to
+125 ps to G1 to G2. The early clock costs G1 to G2 20 ps and gives the same
+back to G2 to G3. On run 5f's global routes the SRAMs led by 18.5 to 70.8 ps at SS,
+hold into their inputs at FF stood at +16.6 to +54.8 ps after the hold
+repair, and setup into them at -19.2 ps at worst (run record "gas_top
+seventh pass").
 
 IR drop
 ~~~~~~~
