@@ -89,8 +89,8 @@ foreach {side delay} {setup max hold min} {
     set needed [expr {$derate * $largest}]
     set result [expr {$needed <= $margin($side) ? "PASS" : "FAIL"}]
     if {$result eq "FAIL"} { set failed 1 }
-    puts [format "tile_ocv: %s %-5s %5d endpoints, largest sum %.1f ps at %s (insertion %.1f ps), needs %.1f ps, top gives %.1f ps" \
-        $result $side $count $largest $endpoint $clock_insertion $needed $margin($side)]
+    puts [format "tile_ocv: %s %-5s at %-4s %5d endpoints, largest sum %.1f ps at %s (insertion %.1f ps), needs %.1f ps, top gives %.1f ps" \
+        $result $side $corner $count $largest $endpoint $clock_insertion $needed $margin($side)]
     puts $out [format "%s,%s,%d,%.1f,%.1f,%.1f,%.1f,%s" $corner $side $count $largest $clock_insertion $needed $margin($side) $result]
 }
 close $out
