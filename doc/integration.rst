@@ -238,11 +238,23 @@ Clocks
 
 The insertion delays are the sign-off figures of the clean run (run record
 "make signoff from a clean checkout"). The tile's delay is also in its
-Liberty views. The block is built to meet setup at SS and hold at FF with
-28 ps setup and 8 ps hold uncertainty and 5% OCV. Its port registers must
+Liberty views. The block is built to meet setup at SS and hold at SS and FF
+with 28 ps setup and 8 ps hold uncertainty and 5% OCV. Its port registers must
 lie within 5% of the period (47.05 ps) of the mean arrival, and in the clean
 run they did not (see Open items). The tile's port registers lay within
 25.7 ps.
+
+The tile's Liberty views carry no OCV inside the tile. Each setup and hold
+arc folds the tile's clock insertion and its path from pin to register into
+one number, which the top's derates do not reach. The top therefore gives
+each tile's ``clk`` pin 22 ps of setup and 21 ps of hold uncertainty on top
+of the clock's 28 ps and 8 ps, that is 5% of the largest sum of insertion
+and input path over the tile's inputs (428.6 ps for setup at SS, 417.3 ps
+for hold at SS and 238.4 ps at FF in run F's tile, run record "Timing
+method: tile OCV, hold at both corners, one set of ECO margins"). ``make
+tile-ocv``
+checks these margins against the tile's final database at each corner. If
+you time the tile from its views, give its ``clk`` pin the same margins.
 
 The two clocks are asynchronous in ``func``, and the block crosses between
 them itself through toggle synchronizers. In ``shift`` you must run both at
@@ -525,7 +537,9 @@ and the tile's Liberty model, so they are estimates.
        -585.3 ps at SS (tile 4 ``request_bank[7]`` to the bank units' slot
        gates), hold -142.4 ps at SS and -134.3 ps at FF. Flat timing across
        the tiles' boundary misses setup by 481.3 ps and hold by 242.9 ps at
-       SS.
+       SS. At the current flow, with the tiles' OCV margins, run 5n's
+       global routes hold +10.1 ps of setup at SS and +5.6 ps of hold at SS
+       and -1.1 ps at FF, and it has not been routed in detail.
    * - Port registers and clock slew
      - Port registers lie up to 76.8 ps from the mean at SS against
        47.05 ps, 856 of 1,212 over. Clock slew reaches 119.7 ps at TT

@@ -464,3 +464,19 @@ included, and the die.
      - 0
      - not routed in detail
      - 65,406 cells, 583.20 x 291.60 µm
+   * - :doc:`timing_method` (run F)
+     - gas_tile with hold judged at SS and FF in the flow and the ECO's margins kept by the Vt recovery, routed to GDS, Vt recovery, whole sign-off run: SIGNOFF PASS
+     - +5.1 (sign-off)
+     - 0.0
+     - +16.7 (sign-off, SS), +7.9 (sign-off, FF)
+     - 0 after repair
+     - 0 (router)
+     - 32,519 cells, 4,920.1 µm², 123.12 x 61.56 µm
+   * - :doc:`timing_method` (run 5n)
+     - gas_top with 22 ps of setup and 21 ps of hold uncertainty on the tiles' clock pins, hold judged at SS and FF, whole global route stage
+     - +10.1
+     - 0.0
+     - +5.6 (SS), -1.1 (FF)
+     - 0
+     - detailed route started, not ended at the record
+     - 65,983 cells, 583.20 x 291.60 µm

@@ -73,5 +73,6 @@ sign-off run). The two differ in the cells that their ECOs swapped (21
 here, 20 then), so the top's next pass must take the new views, and its
 clock tree must be tuned again to them.
 
-``runs/pictures/gas_tile_routed.png`` is this tile, drawn by ``make
-gas_tile-picture-routed`` in the same clone.
+``runs/pictures/gas_tile_routed.png`` held this tile, drawn by ``make
+gas_tile-picture-routed`` in the same clone, until run F's tile replaced
+it (:doc:`timing_method`).

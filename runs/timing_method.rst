@@ -1,0 +1,224 @@
+Timing method: tile OCV, hold at both corners, one set of ECO margins
+=====================================================================
+
+Three parts of the timing method were weaker than the specification's
+targets. The tile's Liberty views fold its clock insertion and input paths
+into setup and hold arcs that the top's 5% derates never reach, so every
+path into a tile was timed about 5% of that sum optimistic. The flow of
+both levels judged, repaired and guarded hold at FF alone, while the clean
+run's worst hold at sign-off was at SS (-142.4 ps against -134.3 ps at FF,
+:doc:`make_signoff_clean`). And the top's ECO method and margins were set
+three times, the last with 0 ps of setup and 2 ps of hold margin, less
+than the tile keeps. This record covers the tile's run F and the top's run
+5n, both at the changed method.
+
+Changes
+-------
+
+* Hold is judged at SS and FF in every stage summary, in the leftover hold
+  repair, in the Vt ECO's hold guard and in the Vt recovery, which take the
+  worst over both corners (commit 376d2f3).
+* Each level's ECO method and margins stand once, in its ECO settings. The
+  top takes the tile's margins, 5 ps of setup and 8 ps of hold, and the Vt
+  recovery of both levels keeps the ECO's margins (commit 376d2f3).
+* The top's constraints give each tile's clock pin 22 ps of setup and
+  21 ps of hold uncertainty on top of the clock's 28 ps and 8 ps, and
+  ``make tile-ocv`` checks these margins against the tile's final database
+  at each corner (commit 741ff8f).
+* The top's clock stage had stopped on its first run at these
+  constraints: they named the tiles' clock pins ``tile_clock_pins``, the
+  name of the clock stage's own list, and the stage sources the
+  constraints again after the tree (``Invalid method``). The constraints
+  use names of their own since commit 19d8280.
+
+Run F: the tile
+---------------
+
+Run F built the tile from synthesis at commit 376d2f3 with ``make
+gas_tile-views THREADS=8`` on cores 0 to 7, on a machine of 15 cores
+(AMD EPYC, 47 GB). Its stage summaries now give hold at both corners:
+
+.. code-block:: text
+
+   flow: gas_tile:  116 s: 5_cts setup WNS -14.3 ps TNS -49.5 ps (slow), hold WNS 12.0 ps (slow), 1.5 ps (fast)
+   flow: gas_tile:  193 s: 5_grt setup WNS -3.4 ps TNS -3.4 ps (slow), hold WNS 15.9 ps (slow), 8.8 ps (fast)
+   flow: gas_tile:   48 s: 5_eco_before setup WNS -1.4 ps TNS -1.4 ps (slow), hold WNS 17.1 ps (slow), 5.4 ps (fast)
+   flow: gas_tile:  207 s: 5_eco setup WNS 7.0 ps TNS 0.0 ps (slow), hold WNS 17.1 ps (slow), 7.9 ps (fast)
+   flow: gas_tile:  121 s: after: setup WNS 5.1 ps TNS 0.0 ps (slow), hold WNS 16.7 ps TNS 0.0 ps (slow), hold WNS 7.9 ps TNS 0.0 ps (fast)
+
+The detailed route took 3,764 s and left 15,197, 3,248, 2,489, 56, 9, 9
+and 0 violations after its iterations. The figures at FF equal run E's
+(:doc:`tile_scan_enable`), so FF was already the tile's binding hold
+corner. The Vt recovery took the mix from 18.3% SLVT and 55.4% RVT to 0.9%
+and 78.2% of 32,519 cells.
+
+``signoff run signoff/gas_tile.toml -j 7`` on cores 8 to 14, with the lock
+beside the worktree:
+
+.. code-block:: text
+
+   figures: bench_edges_per_cycle=9.666 bench_cycles=6819 synth_cells=28533 die_area_um2=7579.3 core_area_um2=7185 cell_area_um2=4920.1 wire_length_um=2.019e+05 power_mw=4.6674 period_ns=0.941 setup_slack_ns=0.005068 hold_slack_ns=0.007935 timed_endpoints=20018 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS gas_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, func (ps)
+     - SS
+     - TT
+     - FF
+   * - Setup
+     - +5.1
+     - +82.7
+     - +126.3
+   * - Hold
+     - +16.7
+     - +13.0
+     - +7.9
+
+The worst hold at SS is ``lane0_busy[7]`` into a scan input and at FF
+``row_destination[6]`` into a scan input; ``shift`` gives the same hold.
+IR drop is 0.42% (VSS), port skew 25.2 ps at SS and the worst slew 297 ps
+at SS against 320 ps. The picture ``runs/pictures/gas_tile_routed.png`` is
+run F's routed tile, drawn by ``make gas_tile-picture-routed``.
+
+The tile's OCV at its inputs
+----------------------------
+
+``make tile-ocv`` on run F's final database, with ``scan_en`` held low as
+both of the top's modes hold it:
+
+.. code-block:: text
+
+   tile_ocv: PASS setup at slow   818 endpoints, largest sum 428.6 ps at damping[2]$_DFF_P_/D (insertion 252.9 ps), needs 21.4 ps, top gives 22.0 ps
+   tile_ocv: PASS hold  at slow   818 endpoints, largest sum 417.3 ps at return_valid_reg[5]$_SDFF_PN0_/D (insertion 251.6 ps), needs 20.9 ps, top gives 21.0 ps
+   tile_ocv: PASS hold  at fast   818 endpoints, largest sum 238.4 ps at return_valid_reg[12]$_SDFF_PN0_/D (insertion 153.3 ps), needs 11.9 ps, top gives 21.0 ps
+
+Hold at SS binds, so the hold margin is sized to it and is 9.1 ps larger
+than FF needs. With the setup margin set to 0 in a copy of the top's
+clocks the script fails (``tile_ocv: FAIL setup at slow``, exit 2), and
+with a margin of 16 ps it failed as well. Without ``scan_en`` held the
+scan enable paths gave sums of up to 1,081.8 ps, which neither mode times.
+The margin rests on the sums of one tile. A change of the tile's clock
+tree or input paths needs the script again, and it runs in ``make
+signoff``.
+
+Run 5n: the top to its global routes
+------------------------------------
+
+Run 5n built the top from synthesis at commit 19d8280 with ``make
+gas_top-grt THREADS=8`` on cores 0 to 7, on run F's views. The tiles'
+margins act from placement on, and the stage summaries give hold at both
+corners:
+
+.. code-block:: text
+
+   flow: gas_top:  548 s: 4_place setup WNS -39.7 ps TNS -719.0 ps (slow), hold WNS 1.0 ps (slow), -10.4 ps (fast)
+   flow: gas_top:  106 s: 4_scan setup WNS -351.9 ps TNS -24943.8 ps (slow), hold WNS 12.3 ps (slow), -6.5 ps (fast)
+   flow: gas_top:  516 s: hung 8 tile clock pins -7.2 to +14.6 ps from 274.3 ps ahead of the mean, the tile's insertion delay
+   flow: gas_top:  518 s: SRAM clock pins lead their bank units by 8.6 to 33.2 ps at slow
+   flow: gas_top:  520 s: SRAM clock pins lead their bank units by -8.0 to 18.8 ps at fast
+   flow: gas_top:  567 s: 5_cts_tree setup WNS -133.1 ps TNS -46716.3 ps (slow), hold WNS -90.2 ps (slow), -69.2 ps (fast)
+   flow: gas_top: 1212 s: 5_cts setup WNS 7.0 ps TNS 0.0 ps (slow), hold WNS 10.3 ps (slow), 4.8 ps (fast)
+   flow: gas_top:  884 s: 5_grt_routed setup WNS -37.7 ps TNS -5087.8 ps (slow), hold WNS -18.0 ps (slow), -27.1 ps (fast)
+   flow: gas_top: 2396 s: setup round 2 of 2 on the routed repair: WNS 10.1 ps
+   flow: gas_top: 2441 s: 5_grt setup WNS 10.1 ps TNS 0.0 ps (slow), hold WNS 5.6 ps (slow), -1.1 ps (fast)
+
+The global route has no overflow (M6 the fullest layer at 36.1%). After
+the tree, before repair, hold at SS (-90.2 ps) was worse than at FF
+(-69.2 ps), which the flow did not print before. After the stage the worst
+hold at SS is the load word's copy in ``u_load_unload`` (+5.6 ps), and at
+FF ``u_load_unload.load_copy[1].data_copy[10]`` into ``bank_read_data[188]``
+(-1.1 ps), which the ECO on extracted parasitics is left to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5m (earlier flow)
+     - Run 5n
+   * - Tree stage end: setup WNS / TNS (ps)
+     - +7.2 / 0.0
+     - +7.0 / 0.0
+   * - Tree stage end: hold at SS / FF (ps)
+     - not printed / +4.7
+     - +10.3 / +4.8
+   * - First global route: setup WNS, hold at SS / FF (ps)
+     - -38.6, not printed / -18.9
+     - -37.7, -18.0 / -27.1
+   * - Global route stage end: setup WNS / TNS (ps)
+     - +3.3 / 0.0
+     - +10.1 / 0.0
+   * - Global route stage end: hold at SS / FF (ps)
+     - not printed / +2.1
+     - +5.6 / -1.1
+   * - Overflow
+     - 0
+     - 0
+   * - Cells after the stage
+     - 65,406
+     - 65,983
+   * - Stage times: placement, scan, tree, global route (s)
+     - 1,161, 236, 2,319, 5,028
+     - 551, 109, 1,222, 2,447
+
+A probe on the stage's database (global-route parasitics, the flow's
+constraints) read the paths into the tiles' 6,904 input pins other than
+``clk``. Each captures with 50 ps of setup and 29 ps of hold uncertainty:
+
+.. code-block:: text
+
+   Startpoint: u_bank[14].u_unit.half_select$_DFF_P_
+   Endpoint: tile_slot[4].u_tile (rising edge-triggered flip-flop clocked by clk)
+   Corner: slow
+     41.7 1236.4 v tile_link_4_return_data_474__buffer/Y (BUFx3_ASAP7_75t_L)
+      5.3 1241.7 v tile_slot[4].u_tile/return_data[474] (gas_tile)
+    941.0  941.0   clock clk (rise edge)
+    303.4 1244.4   clock network delay (propagated)
+    -50.0 1194.4   clock uncertainty
+           10.1   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths into the tiles, run 5n's global routes (ps)
+     - Slack
+     - Worst path
+   * - Setup at SS
+     - +10.1
+     - bank unit 14's half select into tile 4's ``return_data[474]``
+   * - Hold at SS
+     - +69.1
+     - tile 4's ``scan_out[6]`` into tile 5's ``scan_in[6]``
+   * - Hold at FF
+     - +26.3
+     - tile 4's ``scan_out[7]`` into tile 5's ``scan_in[7]``
+
+The return crossbar, which held +2.4 ps in run 5l without the margin, is
+again the top's worst setup path and meets the margin. These are global
+route figures and rest on the tiles' Liberty views and the SRAM's
+typical-only view, so they are estimates. The picture
+``runs/pictures/gas_top_global_routed_5n.png`` is the stage's database.
+
+Run 5n's detailed route
+-----------------------
+
+With no overflow and timing all but met, the detailed route was started
+on the stage's database with ``make gas_top-finish THREADS=8
+FLOW_ROUTE_THREADS=14``, to go on through the ECO, the Vt recovery and the
+finish stage. At this record's commit it had not ended its first
+iteration.
+
+Not checked
+-----------
+
+* No top at this flow has been routed in detail to the end or signed off,
+  so the paths into the tiles, the hold at both corners and the top's ECO
+  margins are not yet judged by sign-off on the top. The difference
+  between the flow's and sign-off's timing on a routed top was last read
+  on the clean run, where both gave -585.3 ps of setup at SS and
+  -134.3 ps of hold at FF (:doc:`make_signoff_clean`); the top's 5 ps and
+  8 ps margins are the tile's, not yet measured on the top.
+* Flat timing has not been run with run F's tile.
+* The tiles' margin comes from run F's tile alone; ``make tile-ocv`` must
+  run again after any change of the tile.

@@ -20,86 +20,31 @@ at the die ends, and in red the pins and the 731 violations that the
 detailed router left, most of them in the north channel between tiles 1
 and 2 below the north ports' pins.
 
-`make signoff` has rebuilt both levels from a clean checkout to GDS and
-signed them off in 4 hours 22 minutes (run `make_signoff_clean`), where the
-tile passed and the top failed. Since then the feeder sends from a window
-of four beats, and every one of ten more workload graphs gives at least
-9.466 edges per cycle (run `throughput_graphs`). The tile signs off at
-main's flow (SIGNOFF PASS, run `tile_scan_enable`): it lifts its hold
-endpoints to 10 ps on its global routes and builds its scan enable tree
-at 24 loads and 40 um a net, and keeps +5.1 ps of setup at SS and +7.9 ps
-of hold at FF. The top's third pass, with
-the feeder window, a copy of the load word per bank pair and stronger clock
-gates, reached its clock tree at -45.7 ps of setup and +0.9 ps of hold, but
-its global route did not clear its overflow (run `top_third_pass`). With no
-routing reserve on M7, where the north ports cross the tiles, run 4a's
-global route cleared it after 22 iterations, but the incremental route
-after its repair left setup at -767.3 ps, and no detailed route was
-started. Run 4b deals the stream registers out again among their wide clock
-leaves, which took the worst hold on its global routes from -183.8 to
--118.0 ps, and run 4d cuts them to at most 40 um, -96.1 ps (run
-`top_fourth_pass`). Run 4e took run 4d through its whole global route
-stage, and the plain route of the repaired netlist took short nets around
-the band, which left setup at -466.6 ps and hold at -180.4 ps; routed again
-with critical nets first on the least resistive layers, now the top's
-setting, the same netlist gave -85.0 ps and -9.5 ps in a probe. The
-per-bank unload copies had been left out of the bank fences and are now
-fenced. Run 5a, the first top on the tile's signed-off views, stopped in
-its repair on the global routes. Run 5b, with the copies fenced and the
-resistance-aware route, reached -96.1 ps of setup and -21.5 ps of hold on
-its first global route, before repair, against -323.2 ps and -199.1 ps in
-run 5a (run `top_fifth_pass`). Its repair on the global routes ended at
--2.3 ps, but the route of every net after it took setup back to -250.8 ps,
-so the top now routes only the changed nets after the repair. Run 5d,
-with parent buffers for the added clock leaves (port registers within
-32.8 ps of the mean after the tree) and that change, closed its global
-route stage at -77.5 ps of setup and -1.6 ps of hold with no overflow.
-Run 5b's detailed route left 62,799 violations after its first iteration and 35,482 after its second,
-and no top has yet been routed in detail to the end (run
-`top_sixth_pass`). Run 5d's setup was lost when its repair's buffers were
-moved up to 24 um by legalization in and beside the bank-unit fences; with the SRAM clocks hung
-20 ps ahead of their bank units instead of 60 ps, and two more setup
-rounds on the routes of the legalized cells, run 5f closed its global
-route stage at -28.5 ps of setup, TNS -91.2 ps and -5.3 ps of hold with no
-overflow. Run 5d's detailed route left 60,441 violations after its first
-iteration and 35,057 after its second, most of them where the signal pins
-stand at 10 to 14 per µm²: the mouths of six bank-unit fences and the band
-beside bank units 3 to 5. The six mouths fill when the clock tree
-builder's moves of the clock gates are legalized, and the tree stage now
-holds the gates in place while the tree is built; run 5i's tree kept the
-mouths as placed at setup -63.3 ps and hold +2.8 ps (run 5f: -48.8 ps and
--0.5 ps), and it has not yet reached a global or detailed route (run
-`top_seventh_pass`). Run 5i's global route stage then closed at -6.8 ps of
-setup and -15.4 ps of hold with no overflow; its detailed route left
-49,238 violations after its first iteration and 21,946 after its second,
-with those in the bank-unit fences down from 12,261 to 2,007 and those in
-the band between the SRAM rows unchanged (19,462). With the top placed at
-density 0.40 and every legalization letting new cells join the fence that
-holds them (the legalizer had pushed the hold cells of the forward_in
-paths out of the pass-through's fence), run 5l's clock tree stage ended at
-+7.2 ps of setup and +4.7 ps of hold, and its global route stage at
-+2.4 ps and +2.4 ps with no overflow, the first top global route that
-meets setup and hold; its detailed route left 31,787 violations after its
-first iteration, in 38 minutes (run 5i: 49,238 in 60), and 8,505 after its
-second (run 5i: 21,946), and was lost, as was its rerun, with the sessions
-that ran them (run `top_eighth_pass`). Rebuilt from synthesis on a machine
-where the tile's detailed route ran 2.5 times as long, the same flow (run
-5m) closed its global route stage at +3.3 ps and +2.1 ps with no overflow;
-its detailed route could not end inside a session there, and a second
-detailed route on a saved database repeats the early iterations instead of
-going on, so the route cannot be split across sessions (run
-`top_ninth_pass`). The top is not
-signed off at the current
-flow (see the table and
-`signoff/pending`). RTL freeze is declared, with the outline of 583.2 x
-291.6 µm.
+`make signoff` has rebuilt both levels from a clean checkout to GDS once,
+in 4 hours 22 minutes (run `make_signoff_clean`): the tile passed and the
+top failed. The tile signs off at main's flow (SIGNOFF PASS, run F in run
+`timing_method`) with +5.1 ps of setup at SS and +16.7 ps of hold at SS
+and +7.9 ps at FF. The top is not signed off. Its flow judges hold at SS
+and FF, and its constraints give every path into a tile the OCV that the
+tile's Liberty views leave out (`make tile-ocv` checks the margin against
+the tile). At that flow, run 5n closed its global route stage with no
+overflow at +10.1 ps of setup at SS and +5.6 ps of hold at SS and -1.1 ps
+at FF (run `timing_method`). No top at the current flow has been routed
+in detail to the end, since the top's detailed route has not finished
+inside one session on the machines used and a partly routed database
+cannot be carried into the next session (run `top_ninth_pass`). The
+feeder sends from a window of four beats, and every one of ten more
+workload graphs gives at least 9.466 edges per cycle (run
+`throughput_graphs`). RTL freeze is declared, with the outline of
+583.2 x 291.6 µm.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup uncertainty, hold at FF | sign-off at main's flow (run E): setup +5.1 ps, hold +7.9 ps; in the clean run +7.1 ps and +0.9 ps | runs/tile_scan_enable.rst, runs/make_signoff_clean.rst |
-| Core clock, top | as the tile | sign-off: setup -5.706 ns and hold -297.4 ps at SS on the scan links between the clocks, which the func constraints time in that run; with the later func false paths on the same build (`--only slack`): setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF; the second pass, not yet routed in detail: setup -393.3 ps and hold -67.6 ps on its repaired global routes, with no overflow; the third pass after its clock tree: setup -45.7 ps, hold +0.9 ps, with no global route free of overflow; run 4a on its global routes with no overflow: setup -260.9 ps and hold -183.8 ps before repair, -767.3 ps and -112.4 ps after it; run 4e after its whole global route stage: -466.6 ps and -180.4 ps, and its repaired netlist routed again resistance-aware in a probe: -85.0 ps and -9.5 ps; run 5b on its first global route, before repair: -96.1 ps and -21.5 ps; run 5d after its whole global route stage: -77.5 ps and -1.6 ps; run 5f after its whole global route stage: -28.5 ps and -5.3 ps; run 5i after its whole global route stage: -6.8 ps and -15.4 ps; run 5l after its whole global route stage: +2.4 ps and +2.4 ps, and run 5m (the same flow on another machine): +3.3 ps and +2.1 ps, neither routed in detail to the end | runs/make_signoff_clean.rst, runs/top_second_pass.rst, runs/top_third_pass.rst, runs/top_fourth_pass.rst, runs/top_fifth_pass.rst, runs/top_sixth_pass.rst, runs/top_seventh_pass.rst, runs/top_eighth_pass.rst, runs/top_ninth_pass.rst |
+| Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup and 8 ps hold uncertainty, hold at SS and FF | sign-off at main's flow (run F): setup +5.1 ps at SS, hold +16.7 ps at SS, +13.0 ps at TT and +7.9 ps at FF | runs/timing_method.rst |
+| Core clock, top | as the tile | not signed off. Run 5n (current flow) after its global route stage: setup +10.1 ps at SS, hold +5.6 ps at SS and -1.1 ps at FF, no overflow, not routed in detail. Last sign-off, of the clean run's routed top at an older flow: setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF | runs/timing_method.rst, runs/make_signoff_clean.rst |
+| Paths into the tiles | 5% OCV on the tile's clock insertion and input path, which its Liberty views leave out | the top's constraints add 22 ps of setup and 21 ps of hold uncertainty on each tile's clock pin; `make tile-ocv` on run F's tile needs 21.4 ps (setup, SS), 20.9 ps (hold, SS) and 11.9 ps (hold, FF); paths into the tiles on run 5n's global routes: setup +10.1 ps at SS (the top's worst path, bank unit 14 into tile 4's `return_data`), hold +69.1 ps at SS and +26.3 ps at FF (probe), not yet routed in detail | runs/timing_method.rst |
 | Sustained throughput | at least 9 edges per cycle | with the feeder's window of four beats, 9.466 to 9.754 edges per cycle at return depth 8 over ten more graphs of the workload's distribution and 9.666 on the bench's graph (`make throughput` passes); before it, the in-order feeder gave 8.872 to 9.158 and two graphs fell below 9 | signoff bench check (`+test=workload`), runs/throughput_graphs.rst |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
 | Coverage | 90% of lines and branches | top 100% of lines (721), 99.32% of branches (292 of 294); tile 100% of both | signoff coverage check |
@@ -110,11 +55,11 @@ flow (see the table and
 | Tile starting utilization | 58% | 57.1% at return depth 8 in the outline fixed at RTL freeze (die 123.12 x 61.56 µm, now given to the floorplan); 59.6% at depth 9 | runs/tile_route.rst, runs/tile_return_depth_9.rst |
 | Plain channels between tiles | at most 12 µm | 11.664 µm | runs/top_place_links.rst |
 | Top outline | twice as wide as high | 583.2 x 291.6 µm (170,061 µm²), fixed at RTL freeze | runs/top_first_pass.rst |
-| Vt mix, tile | at most 35% SLVT, at least 30% RVT | 0.9% SLVT, 78.2% RVT of 32,519 cells after the Vt recovery stage at main's flow (run E, from 18.3% and 55.4%); 18.9% and 54.5% in the clean run, before the stage existed | runs/tile_scan_enable.rst, runs/make_signoff_clean.rst |
+| Vt mix, tile | at most 35% SLVT, at least 30% RVT | 0.9% SLVT, 78.2% RVT of 32,519 cells after the Vt recovery stage (run F, from 18.3% and 55.4%) | runs/timing_method.rst |
 | Vt mix, top | at most 35% SLVT, at least 30% RVT | 5.7% SLVT, 54.9% RVT of 54,820 cells on the routed top | `make gas_top-vt-mix` in make signoff, runs/make_signoff_clean.rst |
 | Scan chains | 8 chains at each level, the top's running through tiles 0 to 7 and then its own segment | `make scan-shift` passes on the stitched top in this order (4_scan): 8 chains of 5,890 and 6,177 flops, 47,407 scan flops, protocol kept; on both levels' final netlists in the earlier order (top segment first), by hand on the build of make signoff: tile 8 chains of 611 and 607 flops, top the same lengths | runs/top_scan_order.rst, runs/make_signoff_clean.rst |
 | Flat timing | both levels' final netlists and SPEF, both corners and modes | fails on the clean run's layout, now with the tiles' parts of every crossing net read (0 drivers without parasitics, and the script fails on any): func at SS setup -621.2 ps and hold -142.4 ps, across the tiles' boundary -621.2 ps (a tile's request_bank broadcast into the bank units' slot gates) and -113.0 ps (bank units' gated registers clocked about 300 ps after the tiles'); func at FF hold -135.8 ps | runs/flat_timing_annotation.rst |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at main's flow (run E, made with `--record`, which renewed the tile's rows of runs/signoff.csv): 27 checks pass, IR drop 0.42%, port skew 25.2 ps at SS, worst slew 297 ps at SS against 320 ps; not yet from `make signoff` on a clean checkout; run B before the scan enable tree failed electrical (321.5 ps on one scan enable branch at FF) | runs/tile_scan_enable.rst, runs/tile_hold_leftovers.rst |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at main's flow (run F): 28 checks pass, IR drop 0.42%, port skew 25.2 ps at SS, worst slew 297 ps at SS against 320 ps; not yet from `make signoff` on a clean checkout | runs/timing_method.rst |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL in make signoff (4,147 s): routing (731 router violations), DRC (M6 and M7 maximum width, V7 enclosure), LVS (16 shorts), IR drop (VDD 2.42%, VSS 2.41% with the bumps fixed, against 1.5%), slack, slew, clocks (port skew 76.8 ps), crossings, macros; bench, coverage, mutants, gatesim, placement, grid, power, corners, parasitics, sdc, constrained and exceptions pass; levels now passes | runs/make_signoff_clean.rst |
 | Hand-off views | LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF and SDC | `make views` collects them from what each level's sign-off run judged: on the clean run 17 of 18 views, the top's func SDC refused since its constraints changed after that run; the tile's Liberty and SDC were read back in sta at sign-off's slack (func at SS), its FF and TT views, LEF and GDS were not read back; the top's sign-off reads the tile's released abstract and Liberty | runs/handoff_views.rst |
 | RTL freeze | declared with the outline | declared (Canvasback-GAS specification, Floorplan) | |
@@ -151,7 +96,7 @@ Other targets:
 | `make tile-test` | the tile alone in Icarus over five seeds, fed and answered as its ports allow, checked for every read, the issue order within each lane, every write and the residual; 19 to 28 s at `THREADS=3` (runs/tile_unit_test.rst) |
 | `make equivalence` | SymbiYosys proofs on copies of `row_queue.v` that the tile's mutant survivors row_queue.v:142 and lane_dealer.v:46 are equivalent at its ports, and a bad case for each that must fail; 4 s (runs/tile_unit_test.rst) |
 | `make four-state`, `make scan-shift LEVEL=...` | the four-state reset check in Icarus, and the scan shift simulation of a stitched netlist |
-| `make reports` | Vt mix, floorplan, clock and flat timing figures (`flow/report/`); the clock and flat timing figures read the sign-off runs' SS and FF parasitics |
+| `make reports` | Vt mix, floorplan, clock, flat timing and tile OCV figures (`flow/report/`); the clock and flat timing figures read the sign-off runs' SS and FF parasitics, and `make tile-ocv` checks the margins on the tiles' clock pins against the tile's final database at each corner |
 | `make route-usage` | the share of tracks that the top's global routes use, by layer direction in 5 um bins, drawn into runs/pictures/gas_top_route_usage.png from `build/gas_top/5_grt.odb`; stops on a database without global routes |
 | `make selftest` | each own script on its bad inputs, where it must fail |
 
