@@ -288,8 +288,9 @@ to 3 cycles of its own clock after the pin changes.
 
 Assert ``ring_rst_n`` on all blocks of one ring together. A block in ring
 reset drives ``ring_out_valid`` low and drops the bytes that pass through it,
-and each block restarts its byte count at the ring reset. After the ring
-reset ends, the host must begin with byte 0 of a new packet.
+and each block restarts its byte count at the ring reset. The host must
+then begin a new packet, with its byte 0 at the fourth ``ring_clk`` edge
+after ``ring_rst_n`` rises or later.
 
 Pass-through
 ------------
