@@ -45,6 +45,7 @@ workload graphs gives at least 9.466 edges per cycle (run
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup and 8 ps hold uncertainty, hold at SS and FF | sign-off at main's flow (run F): setup +5.1 ps at SS, hold +16.7 ps at SS, +13.0 ps at TT and +7.9 ps at FF | runs/timing_method.rst |
 | Core clock, top | as the tile | not signed off. Run 5n (current flow) after its global route stage: setup +10.1 ps at SS, hold +5.6 ps at SS and -1.1 ps at FF, no overflow, not routed in detail. Last sign-off, of the clean run's routed top at an older flow: setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF | runs/timing_method.rst, runs/make_signoff_clean.rst |
 | Paths into the tiles | 5% OCV on the tile's clock insertion and input path, which its Liberty views leave out | the top's constraints add 22 ps of setup and 21 ps of hold uncertainty on each tile's clock pin; `make tile-ocv` on run F's tile needs 21.4 ps (setup, SS), 20.9 ps (hold, SS) and 11.9 ps (hold, FF); paths into the tiles on run 5n's global routes: setup +10.1 ps at SS (the top's worst path, bank unit 14 into tile 4's `return_data`), hold +69.1 ps at SS and +26.3 ps at FF (probe), not yet routed in detail | runs/timing_method.rst |
+| ECO margins, top | cover the difference between the flow's and sign-off's timing measured on the top | 5 ps of setup and 8 ps of hold, the tile's, set once in the top's ECO settings; the difference is not yet measured on a routed top at the current flow (on the clean run's top both read -585.3 ps of setup at SS and -134.3 ps of hold at FF) | runs/timing_method.rst, runs/make_signoff_clean.rst |
 | Sustained throughput | at least 9 edges per cycle | with the feeder's window of four beats, 9.466 to 9.754 edges per cycle at return depth 8 over ten more graphs of the workload's distribution and 9.666 on the bench's graph (`make throughput` passes); before it, the in-order feeder gave 8.872 to 9.158 and two graphs fell below 9 | signoff bench check (`+test=workload`), runs/throughput_graphs.rst |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
 | Coverage | 90% of lines and branches | top 100% of lines (721), 99.32% of branches (292 of 294); tile 100% of both | signoff coverage check |
