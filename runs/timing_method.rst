@@ -206,8 +206,31 @@ Run 5n's detailed route
 With no overflow and timing all but met, the detailed route was started
 on the stage's database with ``make gas_top-finish THREADS=8
 FLOW_ROUTE_THREADS=14``, to go on through the ECO, the Vt recovery and the
-finish stage. At this record's commit it had not ended its first
-iteration.
+finish stage. Its first iterations, at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time (min)
+     - Run 5l, 8 threads, earlier machine
+   * - 0
+     - 31,648
+     - 25.2
+     - 31,787 in 38
+   * - 1
+     - 8,485
+     - 38.7
+     - 8,505 in 53
+   * - 2
+     - 6,350
+     - 29.0
+     - lost in this iteration
+
+After iteration 2, 1,496 of the violations are metal spacing on M3 and
+1,103 end-of-line keep-outs, most on M2 and M4. At this record's commit
+the route was in iteration 3.
 
 Not checked
 -----------
