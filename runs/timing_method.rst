@@ -206,7 +206,7 @@ Run 5n's detailed route
 With no overflow and timing all but met, the detailed route was started
 on the stage's database with ``make gas_top-finish THREADS=8
 FLOW_ROUTE_THREADS=14``, to go on through the ECO, the Vt recovery and the
-finish stage. Its first iterations, at 14 threads:
+finish stage. Its iterations, at 14 threads:
 
 .. list-table::
    :header-rows: 1
@@ -227,17 +227,46 @@ finish stage. Its first iterations, at 14 threads:
      - 6,350
      - 29.0
      - lost in this iteration
+   * - 3 to 8
+     - 416, 39, 21, 7, 3 and 3
+     - 34.1 in all
+     -
 
-After iteration 2, 1,496 of the violations are metal spacing on M3 and
-1,103 end-of-line keep-outs, most on M2 and M4. At this record's commit
-the route was in iteration 3.
+The route took 7,825 s (2 h 8 min) in all, the first detailed route of
+the top to end inside a session. After iteration 2, 1,496 of the
+violations were metal spacing on M3 and 1,103 end-of-line keep-outs, most
+on M2 and M4. It left three: two shorts on M3 and a cut spacing on V3, at
+(467.7, 111.1) µm between ``_19158_`` and ``net32920``, and at (187.8,
+115.1) µm between ``net36726`` and a slot clock net of bank unit 10.
+
+The ECO stage read the extracted routes:
+
+.. code-block:: text
+
+   flow: gas_top:   87 s: 5_eco_before setup WNS -82.0 ps TNS -8734.3 ps (slow), hold WNS -33.8 ps (slow), -28.2 ps (fast)
+
+Setup on the extracted routes is 92 ps worse than on the global routes
+(+10.1 ps). The worst paths run from ``u_load_unload.fetched_bank[1]`` to
+the unload FIFO's words (-82.0 to -56.1 ps), where the capturing registers
+clock 82.8 ps before the launching one (575.9 against 658.7 ps) and a
+BUFx2 drives 36.2 fF at a slew of 237 ps, and into the tiles from the
+feeder (``feed_data[235]`` into tile 4, -62.9 ps) and from the return
+crossbar (bank unit 3 into tile 7, -57.0 ps). The probe above, run on
+the routed database with its extracted parasitics, reads the paths into
+the tiles at -62.9 ps of setup at SS and +61.7 ps and +18.4 ps of hold at
+SS and FF, the hold again on the scan links between tiles 4 and 5.
+
+``runs/pictures/gas_top_routed_5n.png`` is the detailed route's database.
+The ECO then repaired slew and capacitance on the extracted wires, which
+had not ended 34 minutes in when this record was committed, so the ECO,
+the Vt recovery and the finish stage have no figures here.
 
 Not checked
 -----------
 
-* No top at this flow has been routed in detail to the end or signed off,
-  so the paths into the tiles, the hold at both corners and the top's ECO
-  margins are not yet judged by sign-off on the top. The difference
+* Run 5n's top has not been signed off, so the paths into the tiles, the
+  hold at both corners and the top's ECO margins are not yet judged by
+  sign-off on the top. The difference
   between the flow's and sign-off's timing on a routed top was last read
   on the clean run, where both gave -585.3 ps of setup at SS and
   -134.3 ps of hold at FF (:doc:`make_signoff_clean`); the top's 5 ps and

@@ -10,15 +10,13 @@ source contributions through a 16x16 crossbar, sum them per destination and
 apply damping and teleport. The top level, `gas_top`, holds the tiles, the
 SRAMs, the bank units, the streams, the pass-through and the register ring.
 
-![gas_top routed](runs/pictures/gas_top_routed.png)
+![gas_top routed](runs/pictures/gas_top_routed_5n.png)
 
-The picture is the routed top of the clean run of `make signoff` (run
-`make_signoff_clean`, drawn by `flow/gas_top/picture.tcl`): tiles in grey,
+The picture is run 5n's top after its detailed route (run
+`timing_method`, drawn by `flow/gas_top/picture.tcl`): tiles in grey,
 SRAM pairs in blue with their bank-unit columns in orange, the tiles' link
-buffers in two strips across the channel, the pass-through stages in green
-at the die ends, and in red the pins and the 731 violations that the
-detailed router left, most of them in the north channel between tiles 1
-and 2 below the north ports' pins.
+buffers in two strips across the channel and the pass-through stages in
+green at the die ends.
 
 `make signoff` has rebuilt both levels from a clean checkout to GDS once,
 in 4 hours 22 minutes (run `make_signoff_clean`): the tile passed and the
@@ -29,10 +27,10 @@ and FF, and its constraints give every path into a tile the OCV that the
 tile's Liberty views leave out (`make tile-ocv` checks the margin against
 the tile). At that flow, run 5n closed its global route stage with no
 overflow at +10.1 ps of setup at SS and +5.6 ps of hold at SS and -1.1 ps
-at FF (run `timing_method`). No top at the current flow has been routed
-in detail to the end, since the top's detailed route has not finished
-inside one session on the machines used and a partly routed database
-cannot be carried into the next session (run `top_ninth_pass`). The
+at FF (run `timing_method`). Its detailed route, the first of the top
+to end inside a session, left 3 violations after 2 hours 8 minutes, and
+on the extracted routes, before the ECO, setup stands at -82.0 ps at SS
+and hold at -33.8 ps at SS and -28.2 ps at FF. The
 feeder sends from a window of four beats, and every one of ten more
 workload graphs gives at least 9.466 edges per cycle (run
 `throughput_graphs`). RTL freeze is declared, with the outline of
@@ -43,8 +41,8 @@ workload graphs gives at least 9.466 edges per cycle (run
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup and 8 ps hold uncertainty, hold at SS and FF | sign-off at main's flow (run F): setup +5.1 ps at SS, hold +16.7 ps at SS, +13.0 ps at TT and +7.9 ps at FF | runs/timing_method.rst |
-| Core clock, top | as the tile | not signed off. Run 5n (current flow) after its global route stage: setup +10.1 ps at SS, hold +5.6 ps at SS and -1.1 ps at FF, no overflow, not routed in detail. Last sign-off, of the clean run's routed top at an older flow: setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF | runs/timing_method.rst, runs/make_signoff_clean.rst |
-| Paths into the tiles | 5% OCV on the tile's clock insertion and input path, which its Liberty views leave out | the top's constraints add 22 ps of setup and 21 ps of hold uncertainty on each tile's clock pin; `make tile-ocv` on run F's tile needs 21.4 ps (setup, SS), 20.9 ps (hold, SS) and 11.9 ps (hold, FF); paths into the tiles on run 5n's global routes: setup +10.1 ps at SS (the top's worst path, bank unit 14 into tile 4's `return_data`), hold +69.1 ps at SS and +26.3 ps at FF (probe), not yet routed in detail | runs/timing_method.rst |
+| Core clock, top | as the tile | not signed off. Run 5n (current flow) after its global route stage: setup +10.1 ps at SS, hold +5.6 ps at SS and -1.1 ps at FF, no overflow; on its extracted detailed routes (3 router violations) before the ECO: setup -82.0 ps at SS, hold -33.8 ps at SS and -28.2 ps at FF. Last sign-off, of the clean run's routed top at an older flow: setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF | runs/timing_method.rst, runs/make_signoff_clean.rst |
+| Paths into the tiles | 5% OCV on the tile's clock insertion and input path, which its Liberty views leave out | the top's constraints add 22 ps of setup and 21 ps of hold uncertainty on each tile's clock pin; `make tile-ocv` on run F's tile needs 21.4 ps (setup, SS), 20.9 ps (hold, SS) and 11.9 ps (hold, FF); paths into the tiles on run 5n's global routes: setup +10.1 ps at SS (the top's worst path, bank unit 14 into tile 4's `return_data`), hold +69.1 ps at SS and +26.3 ps at FF (probe); on its extracted detailed routes before the ECO: setup -62.9 ps at SS (`feed_data` into tile 4), hold +61.7 ps at SS and +18.4 ps at FF (probe) | runs/timing_method.rst |
 | ECO margins, top | cover the difference between the flow's and sign-off's timing measured on the top | 5 ps of setup and 8 ps of hold, the tile's, set once in the top's ECO settings; the difference is not yet measured on a routed top at the current flow (on the clean run's top both read -585.3 ps of setup at SS and -134.3 ps of hold at FF) | runs/timing_method.rst, runs/make_signoff_clean.rst |
 | Sustained throughput | at least 9 edges per cycle | with the feeder's window of four beats, 9.466 to 9.754 edges per cycle at return depth 8 over ten more graphs of the workload's distribution and 9.666 on the bench's graph (`make throughput` passes); before it, the in-order feeder gave 8.872 to 9.158 and two graphs fell below 9 | signoff bench check (`+test=workload`), runs/throughput_graphs.rst |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
