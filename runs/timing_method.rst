@@ -257,9 +257,20 @@ the tiles at -62.9 ps of setup at SS and +61.7 ps and +18.4 ps of hold at
 SS and FF, the hold again on the scan links between tiles 4 and 5.
 
 ``runs/pictures/gas_top_routed_5n.png`` is the detailed route's database.
-The ECO then repaired slew and capacitance on the extracted wires, which
-had not ended 34 minutes in when this record was committed, so the ECO,
-the Vt recovery and the finish stage have no figures here.
+The ECO then repaired slew and capacitance on the extracted wires (72
+minutes), swapped 319 cells for setup and 6 more after the hold repair,
+added 220 cells to their fences and began to route the 2,251 changed
+nets again:
+
+.. code-block:: text
+
+   flow: gas_top: 4423 s: swapped 319 cells for setup
+   flow: gas_top: 4486 s: swapped 6 cells for setup after hold
+   flow: gas_top: 4500 s: rerouting 2251 nets
+
+That route had not ended when this record was committed, so the ECO's timing after its repair, the Vt
+recovery and the finish stage have no figures here, and the top was not
+signed off.
 
 Not checked
 -----------
