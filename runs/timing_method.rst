@@ -268,7 +268,7 @@ nets again:
    flow: gas_top: 4486 s: swapped 6 cells for setup after hold
    flow: gas_top: 4500 s: rerouting 2251 nets
 
-That route was stopped in its first iteration, about 20 minutes in, to
+That route was stopped in its first iteration, about 8 minutes in, to
 land the session's work, so the ECO's timing after its repair, the Vt
 recovery and the finish stage have no figures here, and the top was not
 signed off. The ECO stage runs again from the saved detailed route.
