@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 # Repair the last setup and hold misses on extracted parasitics, then
-# reroute only the nets whose pins changed or moved.
+# route again.
 source flow/lib/common.tcl
 source flow/lib/fences.tcl
 source flow/lib/routed.tcl
@@ -168,7 +168,9 @@ legalize_in_fences
 check_placement -verbose
 
 # Destroy the wires of every net on a new, resized or moved cell, so that
-# the router lays them again.
+# the global router lays them again. The detailed router, started in a
+# session of its own, still routes every net from its first iteration, as
+# long as the route stage (26 minutes for the top's iteration 0).
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
