@@ -473,10 +473,10 @@ included, and the die.
      - 0 (router)
      - 32,519 cells, 4,920.1 µm², 123.12 x 61.56 µm
    * - :doc:`timing_method` (run 5n)
-     - gas_top with 22 ps of setup and 21 ps of hold uncertainty on the tiles' clock pins, hold judged at SS and FF, whole global route stage (figures in this row), then the detailed route to its end (setup -82.0, hold -33.8 at SS and -28.2 at FF on its extracted routes) and the ECO
-     - +10.1
-     - 0.0
-     - +5.6 (SS), -1.1 (FF)
+     - gas_top with 22 ps of setup and 21 ps of hold uncertainty on the tiles' clock pins, hold judged at SS and FF, whole global route stage (+10.1 ps setup, +5.6 ps hold at SS, -1.1 ps at FF), the detailed route (setup -82.0, hold -33.8 at SS and -28.2 at FF on its extracted routes), the ECO, whose route laid every net again, the Vt recovery and the finish stage (figures in this row), whole sign-off run: SIGNOFF FAIL
+     - -95.7 (flow and sign-off)
+     - -853.0
+     - -6.1 (SS), -1.9 (FF), flow and sign-off
      - 0
-     - 3 after the detailed route (router)
-     - 65,983 cells, 583.20 x 291.60 µm
+     - 3 after the detailed route (router); 0 at sign-off's routing check after the ECO, whose router report (6,844) holds a stopped attempt's markers
+     - 66,591 cells, 583.20 x 291.60 µm

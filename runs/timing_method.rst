@@ -257,32 +257,219 @@ the tiles at -62.9 ps of setup at SS and +61.7 ps and +18.4 ps of hold at
 SS and FF, the hold again on the scan links between tiles 4 and 5.
 
 ``runs/pictures/gas_top_routed_5n.png`` is the detailed route's database.
-The ECO then repaired slew and capacitance on the extracted wires (72
-minutes), swapped 319 cells for setup and 6 more after the hold repair,
-added 220 cells to their fences and began to route the 2,251 changed
-nets again:
+
+Run 5n's ECO, Vt recovery and finish
+------------------------------------
+
+The ECO stage ran again from the saved detailed route, with the same
+command at commit 6f093ad (the flow files of commit 19d8280). It repaired
+slew and capacitance first, which took 11 s (13 nets, 14 buffers, one
+cell resized). The Vt swaps for setup took the next 70 minutes:
 
 .. code-block:: text
 
-   flow: gas_top: 4423 s: swapped 319 cells for setup
-   flow: gas_top: 4486 s: swapped 6 cells for setup after hold
-   flow: gas_top: 4500 s: rerouting 2251 nets
+   flow: gas_top:  103 s: repairing slew and capacitance on the extracted wires
+   flow: gas_top: 4337 s: swapped 319 cells for setup
+   flow: gas_top: 4383 s: swapped 6 cells for setup after hold
+   flow: gas_top: 4383 s: added 220 placed cells to the fences that hold them
+   flow: gas_top: 4391 s: rerouting 2251 nets
 
-That route was stopped in its first iteration, about 8 minutes in, to
-land the session's work, so the ECO's timing after its repair, the Vt
-recovery and the finish stage have no figures here, and the top was not
-signed off. The ECO stage runs again from the saved detailed route.
+The hold repair found 603 endpoints and inserted 594 hold buffers (WNS
+-22.7 ps to +8.0 ps), and the leftover repair found none. The detailed
+route then stopped 10 minutes into its iteration 0 on ``[ERROR DRT-1231]
+Pin u_bank[4].u_unit.slot[10].address[5]$_DFF_P_/SE does not have access
+point``. The stage freed that cell's wires and started the router again.
+Both attempts routed every net of the top from iteration 0, the first at
+the route stage's pace. The second took as long as the route stage, and
+its count of violations stopped falling at 6,844:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - ECO route, violations after it
+     - Time (min)
+     - Route stage
+   * - 0
+     - 39,591
+     - 26.2
+     - 31,648
+   * - 1
+     - 15,343
+     - 36.9
+     - 8,485
+   * - 2
+     - 13,290
+     - 23.3
+     - 6,350
+   * - 3
+     - 7,488
+     - 17.7
+     - 416
+   * - 4 to 8
+     - 6,962, 6,896, 6,861, 6,844 and 6,844
+     - 21.0 in alThe count of 6,844 is exactly the count at which the first attempt
+stopped (``Completing 40% with 6844 violations``), and the finished layout
+does not hold these violations. A probe read the 2,640 shorts between two
+signal nets on M2 to M4 in the last report against the finished
+database's DEF, and in none of them do both nets have a wire on that
+layer at the marker (a control marker on a wire of one net was found).
+Sign-off's routing check reads 0 violations and 0 shorts on the same
+database, and its LVS 0 shorts and 0 opens. The router therefore appears
+to have carried the stopped attempt's markers through the second attempt
+in the same session, and its last report, which the stage writes to
+``5_eco_drc.rpt``, describes that attempt and not the layout. Two thirds
+of the markers (4,437) lie between y = 159 and 180 µm, along the north
+edge of the channel, where the route stage also had half of its
+violations after iteration 2 (3,154 of 6,350). The ECO stage ended after
+12,882 s (3 h 35 min).
+
+fter 12,882 s (3 h 35 min).
+
+The Vt recovery (1,199 s) and the finish stage followed:
+
+.. code-block:: text
+
+   mode func
+     before setup WNS -95.7 ps TNS -865.1 ps (slow), hold WNS -6.1 ps TNS -6.1 ps (slow), hold WNS -1.9 ps TNS -1.9 ps (fast)
+     after  setup WNS -95.7 ps TNS -853.0 ps (slow), hold WNS -6.1 ps TNS -6.1 ps (slow), hold WNS -1.9 ps TNS -1.9 ps (fast)
+   flow: gas_top:  206 s: 6_final setup WNS -95.7 ps TNS -853.0 ps (slow), hold WNS -6.1 ps (slow), -1.9 ps (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+     - After the Vt recovery
+   * - Setup WNS / TNS at SS (ps)
+     - -82.0 / -8,734.3
+     - -95.7 / -865.1
+     - -95.7 / -853.0
+   * - Hold WNS at SS / FF (ps)
+     - -33.8 / -28.2
+     - -6.1 / -1.9
+     - -6.1 / -1.9
+   * - SLVT / LVT / RVT of the cells
+     -
+     - 7.1% / 39.3% / 53.6%
+     - 6.2% / 36.3% / 57.4% of 66,591
+
+The ECO took the TNS from -8.7 ns to -0.9 ns and nearly all hold misses
+away, but the route that followed, which laid every net again, lengthened
+some of the nets that it had repaired on the old wires. The worst setup path now ends at
+``u_bank[7].u_unit.slot[0].address[0]``, from tile 0's ``request_address[0]``
+through eleven buffers, the last a BUFx2 driving 46.7 fF at a slew of
+436 ps (limit 320 ps). The worst hold is ``u_load_unload.load_copy[3]``'s
+valid copy into its data copy's scan input. The Vt recovery swapped 2,978
+cells and kept the WNS of both sides.
+
+The same probe of the paths into the tiles, run on the finished database
+with its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths into the tiles, run 5n finished (ps)
+     - Slack
+     - Worst path
+   * - Setup at SS
+     - -7.4 (6 endpoints below 0)
+     - ``feed_data[237]`` into tile 0
+   * - Hold at SS
+     - +101.5
+     - tile 4's ``scan_out[6]`` into tile 5's ``scan_in[6]``
+   * - Hold at FF
+     - +29.7
+     - tile 4's ``scan_out[7]`` into tile 5's ``scan_in[7]``
+
+``runs/pictures/gas_top_final_5n.png`` is the finished database. The red
+marks are the markers of the ECO route's last report, which the layout
+does not hold.
+
+Run 5n's sign-off
+-----------------
+
+``signoff run signoff/gas_top.toml`` on the finished database took
+6,662 s. Beside it, ``signoff run signoff/gas_top.toml --only timing
+--out build/signoff/gas_top_timing`` gave the timing checks in 1,566 s:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.095715 ns (at least 0), tile_slot[0].u_tile/request_address[0] to u_bank[7].u_unit.slot[0].address[0]$_DFF_P_/D; 79 of 28786 endpoints miss, by 0.853 ns in all
+   fail hold/func/SS: -0.006092 ns (at least 0), u_load_unload.load_copy[3].valid_copy$_DFF_P_/QN to u_load_unload.load_copy[3].data_copy[26]$_DFF_P_/SI; 1 of 28781 endpoints miss, by 0.006092 ns in all
+   fail hold/func/FF: -0.001906 ns (at least 0), u_load_unload.load_copy[3].valid_copy$_DFF_P_/QN to u_load_unload.load_copy[3].data_copy[26]$_DFF_P_/SI; 1 of 28781 endpoints miss, by 0.001906 ns in all
+   SIGNOFF FAIL gas_top (not signed off): 21 passed; failed: macros, routing, drc, lvs; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Macros, routing, DRC and LVS failed only on their pending rows, from the
+clean run, under which nothing failed any more: every other item of them
+passed (0 routing violations, 0 shorts and 0 opens in routing and LVS, 0
+DRC violations outside the rules that stock blocks break, on 354 of
+1,770 windows). Those rows are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow, 6_final
+     - Sign-off
+   * - Setup WNS at SS (ps)
+     - -95.7
+     - -95.7 (79 endpoints)
+   * - Setup TNS at SS (ps)
+     - -853.0
+     - -853
+   * - Hold WNS at SS / TT / FF (ps)
+     - -6.1 / not judged / -1.9
+     - -6.1 / -2.0 / -1.9 (1 endpoint)
+   * - Slew over 320 ps at SS (pins)
+     - 10, worst 436.4 ps
+     - 10, worst 436.4 ps
+   * - IR drop, VDD / VSS
+     -
+     - 2.47% / 2.56% (at most 1.5%)
+   * - Clock slew at TT
+     -
+     - 77.1 ps on 30 of 9,793 pins (at most 60 ps)
+   * - Vt mix (``make gas_top-vt-mix``)
+     - 6.2% SLVT, 57.4% RVT of 66,591 cells
+     -
+
+The flow and sign-off read the same setup and hold on this top, to the
+0.1 ps, so the top's ECO margins of 5 ps and 8 ps cover the difference
+that this run measured. Port skew, crossings, mutants, the bench, coverage,
+equivalence, the gate-level simulation, placement, the grid and power
+pass. The bench's edges per cycle (9.666) and cycle count (6,819) differ
+from runs/signoff.csv, which still held the first whole run's figures.
+
+Global routes against extracted wires
+-------------------------------------
+
+Setup lost 92 ps between the global route stage (+10.1 ps) and the
+extracted detailed routes (-82.0 ps). Two probes on the two databases of
+run 5n read where it went. On the worst path, from
+``u_load_unload.fetched_bank[1]`` into the unload FIFO, the capture clock
+was already about 80 ps early on the global routes (601.5 against
+682.1 ps), through the gated branch of ``u_load_unload.queue[1]``, so that
+path had little room from the start. Its data path grew from 802.5 ps to
+907.5 ps: a BUFx2 saw 36.2 fF extracted against 28.4 fF estimated, and a
+NAND2x2 22.6 fF against 17.8 fF. Over all 69,371 nets, signal wire
+capacitance came out 1.9% above the global route's estimate, but on the
+2,396 nets estimated at 20 to 50 fF it came out 9.4% above (median 10.6%),
+while clock nets came out 5.0% below. The global route stage closes at
++10 ps on an estimate that is about 10% low on the long nets that set the
+top's setup, so a top that meets timing there still misses it on its
+extracted routes. The next pass needs a calibrated signal wire model or a
+larger setup margin at the global route stage, and a look at the early
+capture clock of the unload FIFO.
 
 Not checked
 -----------
 
-* Run 5n's top has not been signed off, so the paths into the tiles, the
-  hold at both corners and the top's ECO margins are not yet judged by
-  sign-off on the top. The difference
-  between the flow's and sign-off's timing on a routed top was last read
-  on the clean run, where both gave -585.3 ps of setup at SS and
-  -134.3 ps of hold at FF (:doc:`make_signoff_clean`); the top's 5 ps and
-  8 ps margins are the tile's, not yet measured on the top.
-* Flat timing has not been run with run F's tile.
+* The ECO route's last report is not a count of the layout's
+  violations. The router's own check was not run again on the finished
+  database in a session of its own, and sign-off's DRC deck ran on 354 of
+  the die's 1,770 windows.
+* Flat timing has not been run with run F's tile or on run 5n's top.
 * The tiles' margin comes from run F's tile alone; ``make tile-ocv`` must
   run again after any change of the tile.

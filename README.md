@@ -10,13 +10,14 @@ source contributions through a 16x16 crossbar, sum them per destination and
 apply damping and teleport. The top level, `gas_top`, holds the tiles, the
 SRAMs, the bank units, the streams, the pass-through and the register ring.
 
-![gas_top routed](runs/pictures/gas_top_routed_5n.png)
+![gas_top finished](runs/pictures/gas_top_final_5n.png)
 
-The picture is run 5n's top after its detailed route (run
-`timing_method`, drawn by `flow/gas_top/picture.tcl`): tiles in grey,
-SRAM pairs in blue with their bank-unit columns in orange, the tiles' link
-buffers in two strips across the channel and the pass-through stages in
-green at the die ends.
+The picture is run 5n's finished top (run `timing_method`, drawn by
+`flow/gas_top/picture.tcl`): tiles in grey, SRAM pairs in blue with their
+bank-unit columns in orange, the tiles' link buffers in two strips across
+the channel and the pass-through stages in green at the die ends. The red
+marks are the markers of the ECO route's last report, which the finished
+layout does not hold (sign-off reads 0 routing violations).
 
 `make signoff` has rebuilt both levels from a clean checkout to GDS once,
 in 4 hours 22 minutes (run `make_signoff_clean`): the tile passed and the
@@ -25,12 +26,14 @@ top failed. The tile signs off at main's flow (SIGNOFF PASS, run F in run
 and +7.9 ps at FF. The top is not signed off. Its flow judges hold at SS
 and FF, and its constraints give every path into a tile the OCV that the
 tile's Liberty views leave out (`make tile-ocv` checks the margin against
-the tile). At that flow, run 5n closed its global route stage with no
-overflow at +10.1 ps of setup at SS and +5.6 ps of hold at SS and -1.1 ps
-at FF (run `timing_method`). Its detailed route, the first of the top
-to end inside a session, left 3 violations after 2 hours 8 minutes, and
-on the extracted routes, before the ECO, setup stands at -82.0 ps at SS
-and hold at -33.8 ps at SS and -28.2 ps at FF. The
+the tile). At that flow, run 5n went from synthesis to GDS (run
+`timing_method`). It closed its global route stage with no overflow at
++10.1 ps of setup at SS, but its extracted detailed routes read -82.0 ps,
+largely because the global route underestimates the long nets' capacitance by about
+10%. After the ECO and the Vt recovery, sign-off reads setup at -95.7 ps
+at SS (79 endpoints) and hold at -6.1 ps at SS and -1.9 ps at FF (one
+endpoint), the same figures as the flow's. Routing, DRC and LVS pass, and
+the top misses slack, slew on 10 pins, clock slew at TT and IR drop. The
 feeder sends from a window of four beats, and every one of ten more
 workload graphs gives at least 9.466 edges per cycle (run
 `throughput_graphs`). RTL freeze is declared, with the outline of
@@ -41,9 +44,9 @@ workload graphs gives at least 9.466 edges per cycle (run
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 941 ps at SS with 5% OCV, 28 ps setup and 8 ps hold uncertainty, hold at SS and FF | sign-off at main's flow (run F): setup +5.1 ps at SS, hold +16.7 ps at SS, +13.0 ps at TT and +7.9 ps at FF | runs/timing_method.rst |
-| Core clock, top | as the tile | not signed off. Run 5n (current flow) after its global route stage: setup +10.1 ps at SS, hold +5.6 ps at SS and -1.1 ps at FF, no overflow; on its extracted detailed routes (3 router violations) before the ECO: setup -82.0 ps at SS, hold -33.8 ps at SS and -28.2 ps at FF. Last sign-off, of the clean run's routed top at an older flow: setup -585.3 ps at SS (2,343 of 25,860 endpoints), hold -142.4 ps at SS and -134.3 ps at FF | runs/timing_method.rst, runs/make_signoff_clean.rst |
-| Paths into the tiles | 5% OCV on the tile's clock insertion and input path, which its Liberty views leave out | the top's constraints add 22 ps of setup and 21 ps of hold uncertainty on each tile's clock pin; `make tile-ocv` on run F's tile needs 21.4 ps (setup, SS), 20.9 ps (hold, SS) and 11.9 ps (hold, FF); paths into the tiles on run 5n's global routes: setup +10.1 ps at SS (the top's worst path, bank unit 14 into tile 4's `return_data`), hold +69.1 ps at SS and +26.3 ps at FF (probe); on its extracted detailed routes before the ECO: setup -62.9 ps at SS (`feed_data` into tile 4), hold +61.7 ps at SS and +18.4 ps at FF (probe) | runs/timing_method.rst |
-| ECO margins, top | cover the difference between the flow's and sign-off's timing measured on the top | 5 ps of setup and 8 ps of hold, the tile's, set once in the top's ECO settings; the difference is not yet measured on a routed top at the current flow (on the clean run's top both read -585.3 ps of setup at SS and -134.3 ps of hold at FF) | runs/timing_method.rst, runs/make_signoff_clean.rst |
+| Core clock, top | as the tile | not met. Sign-off of run 5n's finished top (current flow): setup -95.7 ps at SS (79 of 28,786 endpoints, TNS -853 ps), hold -6.1 ps at SS, -2.0 ps at TT and -1.9 ps at FF (one endpoint); the flow read the same. Run 5n after its global route stage: setup +10.1 ps at SS, hold +5.6 ps at SS and -1.1 ps at FF; on its extracted detailed routes before the ECO: setup -82.0 ps at SS, hold -33.8 ps at SS and -28.2 ps at FF | runs/timing_method.rst |
+| Paths into the tiles | 5% OCV on the tile's clock insertion and input path, which its Liberty views leave out | the top's constraints add 22 ps of setup and 21 ps of hold uncertainty on each tile's clock pin; `make tile-ocv` on run F's tile needs 21.4 ps (setup, SS), 20.9 ps (hold, SS) and 11.9 ps (hold, FF); sign-off reads these constraints. Not met on run 5n's finished top: setup -7.4 ps at SS into the tiles (`feed_data[237]` into tile 0, 6 endpoints), hold +101.5 ps at SS and +29.7 ps at FF (probe); on its global routes setup +10.1 ps at SS, hold +69.1 ps at SS and +26.3 ps at FF (probe) | runs/timing_method.rst |
+| ECO margins, top | cover the difference between the flow's and sign-off's timing measured on the top | 5 ps of setup and 8 ps of hold, the tile's, set once in the top's ECO settings; on run 5n's finished top the flow and sign-off read the same setup (-95.7 ps at SS) and hold (-6.1 ps at SS, -1.9 ps at FF), a difference of 0 ps | runs/timing_method.rst |
 | Sustained throughput | at least 9 edges per cycle | with the feeder's window of four beats, 9.466 to 9.754 edges per cycle at return depth 8 over ten more graphs of the workload's distribution and 9.666 on the bench's graph (`make throughput` passes); before it, the in-order feeder gave 8.872 to 9.158 and two graphs fell below 9 | signoff bench check (`+test=workload`), runs/throughput_graphs.rst |
 | Results against the model | bit-exact ranks, contributions and residual | bench check passes: 16 of 16 items at the top, 15 of 15 at the tile | signoff bench check |
 | Coverage | 90% of lines and branches | top 100% of lines (721), 99.32% of branches (292 of 294); tile 100% of both | signoff coverage check |
@@ -55,11 +58,11 @@ workload graphs gives at least 9.466 edges per cycle (run
 | Plain channels between tiles | at most 12 µm | 11.664 µm | runs/top_place_links.rst |
 | Top outline | twice as wide as high | 583.2 x 291.6 µm (170,061 µm²), fixed at RTL freeze | runs/top_first_pass.rst |
 | Vt mix, tile | at most 35% SLVT, at least 30% RVT | 0.9% SLVT, 78.2% RVT of 32,519 cells after the Vt recovery stage (run F, from 18.3% and 55.4%) | runs/timing_method.rst |
-| Vt mix, top | at most 35% SLVT, at least 30% RVT | 5.7% SLVT, 54.9% RVT of 54,820 cells on the routed top | `make gas_top-vt-mix` in make signoff, runs/make_signoff_clean.rst |
+| Vt mix, top | at most 35% SLVT, at least 30% RVT | 6.2% SLVT, 57.4% RVT of 66,591 cells after the Vt recovery stage (run 5n, from 7.1% and 53.6%) | `make gas_top-vt-mix`, runs/timing_method.rst |
 | Scan chains | 8 chains at each level, the top's running through tiles 0 to 7 and then its own segment | `make scan-shift` passes on the stitched top in this order (4_scan): 8 chains of 5,890 and 6,177 flops, 47,407 scan flops, protocol kept; on both levels' final netlists in the earlier order (top segment first), by hand on the build of make signoff: tile 8 chains of 611 and 607 flops, top the same lengths | runs/top_scan_order.rst, runs/make_signoff_clean.rst |
 | Flat timing | both levels' final netlists and SPEF, both corners and modes | fails on the clean run's layout, now with the tiles' parts of every crossing net read (0 drivers without parasitics, and the script fails on any): func at SS setup -621.2 ps and hold -142.4 ps, across the tiles' boundary -621.2 ps (a tile's request_bank broadcast into the bank units' slot gates) and -113.0 ps (bank units' gated registers clocked about 300 ps after the tiles'); func at FF hold -135.8 ps | runs/flat_timing_annotation.rst |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at main's flow (run F): 28 checks pass, IR drop 0.42%, port skew 25.2 ps at SS, worst slew 297 ps at SS against 320 ps; not yet from `make signoff` on a clean checkout | runs/timing_method.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL in make signoff (4,147 s): routing (731 router violations), DRC (M6 and M7 maximum width, V7 enclosure), LVS (16 shorts), IR drop (VDD 2.42%, VSS 2.41% with the bumps fixed, against 1.5%), slack, slew, clocks (port skew 76.8 ps), crossings, macros; bench, coverage, mutants, gatesim, placement, grid, power, corners, parasitics, sdc, constrained and exceptions pass; levels now passes | runs/make_signoff_clean.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on run 5n's finished top (6,662 s): open on slack (setup -95.7 ps at SS, hold -6.1 ps at SS and -1.9 ps at FF), slew (10 pins over 320 ps at SS, worst 436.4 ps), clock slew (77.1 ps at TT on 30 pins, against 60 ps), IR drop (VDD 2.47%, VSS 2.56%, against 1.5%) and record; routing, DRC (on 354 of 1,770 windows), LVS and macros failed only on pending rows under which nothing failed, since removed; crossings, port skew, bench, coverage, mutants, gatesim, equivalence, placement, grid, power, corners, parasitics, sdc, constrained, exceptions and levels pass; not yet from `make signoff` on a clean checkout | runs/timing_method.rst |
 | Hand-off views | LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF and SDC | `make views` collects them from what each level's sign-off run judged: on the clean run 17 of 18 views, the top's func SDC refused since its constraints changed after that run; the tile's Liberty and SDC were read back in sta at sign-off's slack (func at SS), its FF and TT views, LEF and GDS were not read back; the top's sign-off reads the tile's released abstract and Liberty | runs/handoff_views.rst |
 | RTL freeze | declared with the outline | declared (Canvasback-GAS specification, Floorplan) | |
 | `make signoff` from a clean checkout | rebuilds both levels and signs off, time recorded | 15,739 s (4 h 22 min) at commit e759339, exit 2 on the top's failing checks; its scan targets did nothing (fixed since; the scan shift was run by hand on the same build) | runs/make_signoff_clean.rst |
