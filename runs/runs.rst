@@ -473,7 +473,7 @@ included, and the die.
      - 0 (router)
      - 32,519 cells, 4,920.1 µm², 123.12 x 61.56 µm
    * - :doc:`timing_method` (run 5n)
-     - gas_top with 22 ps of setup and 21 ps of hold uncertainty on the tiles' clock pins, hold judged at SS and FF, whole global route stage (+10.1 ps setup, +5.6 ps hold at SS, -1.1 ps at FF), the detailed route (setup -82.0, hold -33.8 at SS and -28.2 at FF on its extracted routes), the ECO, whose route laid every net again, the Vt recovery and the finish stage (figures in this row), whole sign-off run: SIGNOFF FAIL
+     - gas_top with 22 ps of setup and 21 ps of hold uncertainty on the tiles' clock pins, hold judged at SS and FF, whole global route stage (+10.1 ps setup, +5.6 ps hold at SS, -1.1 ps at FF), the detailed route (setup -82.0, hold -33.8 at SS and -28.2 at FF on its extracted routes), the ECO, whose route laid every net again, the Vt recovery and the finish stage (figures in this row), whole sign-off run: SIGNOFF OPEN (slack, slew, clock slew, IR drop)
      - -95.7 (flow and sign-off)
      - -853.0
      - -6.1 (SS), -1.9 (FF), flow and sign-off

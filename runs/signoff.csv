@@ -13,19 +13,19 @@ gas_tile,setup_slack_ns,0.005068
 gas_tile,synth_cells,28533
 gas_tile,timed_endpoints,20018
 gas_tile,wire_length_um,201902
-gas_top,bench_cycles,7318
-gas_top,bench_edges_per_cycle,9.007
-gas_top,cell_area_um2,7818.47
+gas_top,bench_cycles,6819
+gas_top,bench_edges_per_cycle,9.666
+gas_top,cell_area_um2,9824.27
 gas_top,core_area_um2,168176
 gas_top,die_area_um2,170061
-gas_top,excepted_endpoints,902
-gas_top,exceptions,18
-gas_top,hold_slack_ns,-0.256952
+gas_top,excepted_endpoints,904
+gas_top,exceptions,20
+gas_top,hold_slack_ns,-0.006092
 gas_top,max_delays_ns,10.941
 gas_top,multicycles,19
 gas_top,period_ns,0.941
-gas_top,power_mw,243.146
-gas_top,setup_slack_ns,-5.2423
-gas_top,synth_cells,30932
-gas_top,timed_endpoints,52446
-gas_top,wire_length_um,2.34969e+06
+gas_top,power_mw,245.305
+gas_top,setup_slack_ns,-0.095715
+gas_top,synth_cells,34544
+gas_top,timed_endpoints,58294
+gas_top,wire_length_um,2.1252e+06

@@ -405,7 +405,15 @@ Macros, routing, DRC and LVS failed only on their pending rows, from the
 clean run, under which nothing failed any more: every other item of them
 passed (0 routing violations, 0 shorts and 0 opens in routing and LVS, 0
 DRC violations outside the rules that stock blocks break, on 354 of
-1,770 windows). Those rows are gone.
+1,770 windows). Those rows are gone. A second whole run, with the pending
+rows renewed and ``--record``, took 6,120 s and read the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gas_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote the top's figures to runs/signoff.csv, which until then held the
+first whole run's.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +447,7 @@ The flow and sign-off read the same setup and hold on this top, to the
 0.1 ps, so the top's ECO margins of 5 ps and 8 ps cover the difference
 that this run measured. Port skew, crossings, mutants, the bench, coverage,
 equivalence, the gate-level simulation, placement, the grid and power
-pass. The bench's edges per cycle (9.666) and cycle count (6,819) differ
-from runs/signoff.csv, which still held the first whole run's figures.
+pass.
 
 Global routes against extracted wires
 -------------------------------------

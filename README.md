@@ -62,7 +62,7 @@ workload graphs gives at least 9.466 edges per cycle (run
 | Scan chains | 8 chains at each level, the top's running through tiles 0 to 7 and then its own segment | `make scan-shift` passes on the stitched top in this order (4_scan): 8 chains of 5,890 and 6,177 flops, 47,407 scan flops, protocol kept; on both levels' final netlists in the earlier order (top segment first), by hand on the build of make signoff: tile 8 chains of 611 and 607 flops, top the same lengths | runs/top_scan_order.rst, runs/make_signoff_clean.rst |
 | Flat timing | both levels' final netlists and SPEF, both corners and modes | fails on the clean run's layout, now with the tiles' parts of every crossing net read (0 drivers without parasitics, and the script fails on any): func at SS setup -621.2 ps and hold -142.4 ps, across the tiles' boundary -621.2 ps (a tile's request_bank broadcast into the bank units' slot gates) and -113.0 ps (bank units' gated registers clocked about 300 ps after the tiles'); func at FF hold -135.8 ps | runs/flat_timing_annotation.rst |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at main's flow (run F): 28 checks pass, IR drop 0.42%, port skew 25.2 ps at SS, worst slew 297 ps at SS against 320 ps; not yet from `make signoff` on a clean checkout | runs/timing_method.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on run 5n's finished top (6,662 s): open on slack (setup -95.7 ps at SS, hold -6.1 ps at SS and -1.9 ps at FF), slew (10 pins over 320 ps at SS, worst 436.4 ps), clock slew (77.1 ps at TT on 30 pins, against 60 ps), IR drop (VDD 2.47%, VSS 2.56%, against 1.5%) and record; routing, DRC (on 354 of 1,770 windows), LVS and macros failed only on pending rows under which nothing failed, since removed; crossings, port skew, bench, coverage, mutants, gatesim, equivalence, placement, grid, power, corners, parasitics, sdc, constrained, exceptions and levels pass; not yet from `make signoff` on a clean checkout | runs/timing_method.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on run 5n's finished top (6,120 s, with --record): open on slack (setup -95.7 ps at SS, hold -6.1 ps at SS and -1.9 ps at FF), slew (10 pins over 320 ps at SS, worst 436.4 ps), clock slew (77.1 ps at TT on 30 pins, against 60 ps) and IR drop (VDD 2.47%, VSS 2.56%, against 1.5%); routing, DRC (on 354 of 1,770 windows), LVS, macros, crossings, port skew, bench, coverage, mutants, gatesim, equivalence, placement, grid, power, corners, parasitics, sdc, constrained, exceptions and levels pass; not yet from `make signoff` on a clean checkout | runs/timing_method.rst |
 | Hand-off views | LEF, GDS, Liberty at SS, TT and FF, netlist, SPEF and SDC | `make views` collects them from what each level's sign-off run judged: on the clean run 17 of 18 views, the top's func SDC refused since its constraints changed after that run; the tile's Liberty and SDC were read back in sta at sign-off's slack (func at SS), its FF and TT views, LEF and GDS were not read back; the top's sign-off reads the tile's released abstract and Liberty | runs/handoff_views.rst |
 | RTL freeze | declared with the outline | declared (Canvasback-GAS specification, Floorplan) | |
 | `make signoff` from a clean checkout | rebuilds both levels and signs off, time recorded | 15,739 s (4 h 22 min) at commit e759339, exit 2 on the top's failing checks; its scan targets did nothing (fixed since; the scan shift was run by hand on the same build) | runs/make_signoff_clean.rst |
