@@ -359,8 +359,10 @@ The ECO took the TNS from -8.7 ns to -0.9 ns and nearly all hold misses
 away, but the route that followed, which laid every net again, lengthened
 some of the nets that it had repaired on the old wires. The worst setup path now ends at
 ``u_bank[7].u_unit.slot[0].address[0]``, from tile 0's ``request_address[0]``
-through eleven buffers, the last a BUFx2 driving 46.7 fF at a slew of
-436 ps (limit 320 ps). The worst hold is ``u_load_unload.load_copy[3]``'s
+through eleven buffers, the last a BUFx2 (``wire43824``) that the ECO's
+slew repair had added for the four slot address registers, which drives
+46.7 fF on the new wires at a slew of 436 ps (limit 320 ps); before the
+ECO that pin stood at 345.8 ps. The worst hold is ``u_load_unload.load_copy[3]``'s
 valid copy into its data copy's scan input. The Vt recovery swapped 2,978
 cells and kept the WNS of both sides.
 
